@@ -206,7 +206,7 @@ Status codes
    * - 3
      - EXISTS
      - fill
-     - The version that a lookup at the request's generation returns, or none if that lookup misses
+     - The version that a lookup at the request's generation returns
    * - 4
      - FULL
      - fill, fork
@@ -226,7 +226,7 @@ Status codes
    * - 8
      - INVALIDATED
      - invalidate
-     - The former head's birth and index, with ``pbn`` zero
+     - The former head's birth and version (bank and index), with ``pbn`` zero
    * - 9
      - ERROR
      - any
@@ -276,7 +276,7 @@ A fill installs one version with birth equal to the request's generation and blo
    * - Extent present, generation equal to the head's birth
      - EXISTS.
    * - Extent present, generation below the head's birth
-     - A free entry is reserved first. With none free the outcome is FULL and nothing changes, even where the fill would have ended EXISTS. If the generation is below the tail's birth, the version is appended after the tail (FILLED). Otherwise the outcome is EXISTS and the reserved entry is freed again.
+     - A free entry is reserved first. With none free the outcome is FULL and nothing changes, even where the fill would have ended EXISTS. If the generation is below the tail's birth, the version is appended after the tail (FILLED). Otherwise the outcome is EXISTS and the reserved entry is freed again, at a time that is not specified (see Freeing).
 
 Each bank has a 2-bit eviction counter. It is zero after reset and advances by one after each evicting fill, in acceptance order. The counter is the bank's own, so a bank's evictions are predictable from the sequence of requests that it receives.
 
@@ -302,12 +302,12 @@ Fork
 Invalidate
 ~~~~~~~~~~
 
-If the extent is present, its way becomes invalid and its whole chain is freed: INVALIDATED. Otherwise MISS.
+If the extent is present, its way becomes invalid and its whole chain is freed: INVALIDATED. Otherwise MISS. The generation of an invalidate is not used.
 
 Freeing
 ~~~~~~~
 
-Entries are freed in the background by the bank's free walker, which reads each chain link by link. The entries of an invalidated or evicted chain come back to the free pool at times that are not specified, within 4,096 cycles when the bank is otherwise idle. An allocation that finds no free entry meanwhile answers FULL. Once every extent of a bank is invalidated and the walker has finished, the bank's free count (register FREE_COUNT) is 1,024.
+Entries are freed in the background by the bank's free walker, which reads each chain link by link. The entries of an invalidated or evicted chain, and an entry reserved by a fill that ended EXISTS, come back to the free pool at times that are not specified, within 4,096 cycles when the bank is otherwise idle. An allocation that finds no free entry meanwhile answers FULL. Once every extent of a bank is invalidated and the walker has finished, the bank's free count (register FREE_COUNT) is 1,024.
 
 Ordering
 ~~~~~~~~
@@ -352,7 +352,7 @@ The ring carries packets of 16-bit flits. A packet is one unbroken run of cycles
      - ``address``
      - Register address
 
-The data flit of a write request carries the value to write, and that of a read request is zero. The node takes a request packet whose ``hops`` is zero. It forwards every other packet flit by flit, one ``ring_clk`` cycle later, with ``hops`` decremented by one in the header of a request. Responses and reserved kinds are forwarded unchanged. A packet with ``hops`` zero that is not exactly two flits long is dropped, and so is a request that arrives while the node is still serving an earlier one.
+The data flit of a write request carries the value to write, and that of a read request is zero. The node takes a request packet whose ``hops`` is zero. It forwards every other packet flit by flit, whatever its length, one ``ring_clk`` cycle later, with ``hops`` decremented by one in the header of a request. Responses and reserved kinds are forwarded unchanged. A request with ``hops`` zero that is not exactly two flits long is dropped without a response, and so is a request that arrives while the node is still serving an earlier one. The ``status`` field of a request and the data flit of a read request are not used.
 
 For each request that it takes, the node sends one response packet: a header with kind 2, ``hops`` zero, the status and the request's address, then a data flit with the register's value (zero for a write or an error). The ring carries one transaction at a time, so the response never meets another packet. A flit that arrives while the node sends its response, or in the idle cycle after it, is dropped.
 
