@@ -1,0 +1,89 @@
+Whitefish-VBC design review
+===========================
+
+The plan was reviewed by working concrete request sequences, floorplan figures and clock numbers through it. Each row gives the failing case, the fix now in the specification, and the bench test or run that covers it. Test names are the bench's run names. A run marked not yet made has no result so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - Two fills to different extents of one set arrive in back-to-back cycles. The tracker matched extents, so the second fill missed the first's pending tag write and both took the same invalid way.
+     - serious
+     - The tracker holds set, way and the whole new tag entry. A younger request to the same set uses it in place of the SRAM data before the way compare, the invalid-way search and the victim choice.
+     - ``same_set``, Murphi pipeline model
+   * - R2
+     - The finder found an index one cycle ahead and still saw it free while the first fork was taking it, so a second fork got the same pool index.
+     - serious
+     - A prefetch queue whose finder masks the queued indices and the index handed out in the same cycle.
+     - ``alloc``
+   * - R3
+     - A fork's tag write held a lookup in the bank input register, and the next dispatch overwrote it, because the bank has no ready.
+     - serious
+     - A bank input FIFO of ``IN_FLIGHT`` entries, bypassed when empty.
+     - ``fork_then_lookups``
+   * - R4
+     - With the pool full every evicting fill failed because it asked for a free entry, and fills that ended EXISTS leaked entries.
+     - serious
+     - An evicting fill writes the new version at the victim's head index and frees the rest of the chain. A fill that ends EXISTS keeps no entry (see S3), and FULL changes nothing.
+     - ``full_pool``
+   * - R5
+     - The credit round trip is 8 edges, not 7. With ``IN_FLIGHT`` of 7 a stream to one bank gets 875 accepts per 1,000 cycles.
+     - serious
+     - ``IN_FLIGHT`` from 8 to 12.
+     - ``single_extent``, ``workload``
+   * - R6
+     - Resetting one side of the ring bridge gave false answers or lost them.
+     - serious
+     - Each half is reset by its own domain's reset, the halves use a four-phase level handshake, and the main half answers ERROR while in reset.
+     - ``resets``
+   * - R7
+     - Invalidating a long chain held its bank's pool stage for the whole walk. The credits and the head-of-line wait at the request port then stopped all four banks.
+     - serious
+     - A background free walker with a queue of ``IN_FLIGHT`` heads. It uses idle pool cycles, and every other pool cycle while the bitmap is empty.
+     - ``long_invalidate``
+   * - R8
+     - The clock targets left no room for on-chip variation. Sinks at 480 to 580 ps nominal land at 504 to 609 ps with the 5% derate, past the 595 ps limit.
+     - serious
+     - Targets are judged on late derated arrivals. Sinks are aimed at 470 to 555 ps nominal, with window budgets of 50 ps in the bank, 30 ps in the top and 5 ps for the SRAM offset.
+     - Clock report at every flop and SRAM clock pin, flat, at every corner (not yet run)
+   * - R9
+     - The bottom and top edge pins did not fit the spine. The bottom edge's 867 pins need 83 um on M5 alone.
+     - serious
+     - Pins on M5 and M7 at two tracks, about 18 pins per um, with a spine about 60 um wide.
+     - Floorplan check (``scripts/check_floorplan.py``) and the congestion map of the first top placement
+   * - R10
+     - The cell estimates did not match a count of the units.
+     - minor
+     - Sizes corrected in the specification. ``IN_FLIGHT`` is set from the first synthesis.
+     - First synthesis cell count
+   * - S1
+     - Fills can leave a gap in a version chain. If the backing map holds generations 2, 5 and 9 and the user fills 9 and then 2, a lookup at 6 returns generation 2's block.
+     - serious
+     - The cache cannot see the gap. The interface specification requires fills from the newest version down without gaps, and otherwise an invalidate first.
+     - ``random`` keeps the rule, ``full_pool`` checks the documented outcome when it is broken
+   * - S2
+     - An evicting fill handed its victim's head to the free walker, which freed the entry that the fill had just written.
+     - serious
+     - The fill reads the victim's head first and keeps its link, writes the new version at that index, and hands the walker only the saved link when it is valid.
+     - ``same_set``, ``full_pool``, Murphi pipeline model
+   * - S3
+     - A fill below the head's birth took its entry only at the tail, so a younger fork could take the last free entry first.
+     - serious
+     - The fill reserves a free entry at the tag stage in acceptance order and returns it if it ends EXISTS. An EXISTS with nothing free therefore answers FULL.
+     - ``alloc``, Murphi pipeline model
+   * - S4
+     - The plan gave the top's IR-drop check no figure for the banks' current, and the top's locked limits carry no power table.
+     - minor
+     - None. The sign-off tool adds each hardened block's own workload power to the top by default.
+     - The top's IR-drop sign-off run (not yet made)
+   * - S5
+     - After its reset the ring node could take a data flit in the middle of a packet as a header.
+     - serious
+     - A packet is one unbroken run of valid cycles, and packets are separated by idle cycles. After reset the node drops flits until it has seen an idle cycle.
+     - ``resets``, ``ring``

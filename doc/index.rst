@@ -1,0 +1,10 @@
+Whitefish-VBC
+=============
+
+.. toctree::
+   :maxdepth: 2
+
+   interface
+   specification
+   design_review
+   integration

@@ -1,0 +1,546 @@
+Whitefish-VBC specification
+===========================
+
+Whitefish-VBC is an extent-map cache with snapshot versions. A request names a volume (12 bits), an extent (24 bits) and a snapshot generation (12 bits), and the cache returns a 36-bit physical block number (PBN). Each extent keeps a chain of versions from the newest to the oldest, and a lookup returns the newest version born at or before the requested generation. Fills, forks and invalidates build and remove these chains. The block also carries a node of the chip's register ring and passes a neighbour's 576-bit write-data bus through two register stages.
+
+The behaviour at the ports is defined in the interface specification. This document plans its implementation in ASAP7 at 900 MHz (``clk``, 1.111 ns).
+
+The top module is ``wfvbc``. It holds four copies of the hardened partition ``wfvbc_bank`` (``u_bank0`` to ``u_bank3``). The package ``wfvbc_pkg`` holds the shared widths and the sizing parameter ``IN_FLIGHT``, which is planned at 8 and may be set from 8 to 12 (see Cell counts).
+
+Block diagram
+-------------
+
+The banks stand in two columns with a vertical spine between them. The spine is the top level's own logic.
+
+* Requests and responses enter and leave at the foot of the spine. The request passes a skid buffer, is checked and hashed, and is dispatched to one bank. Each bank answers into its own response FIFO at the foot, and a merge feeds the response port.
+* Each bank holds one quarter of the extents. It contains four tag SRAMs (one per way) and four pool SRAMs (the version pool), with the tag and pool pipeline around them.
+* The pass-through bus enters at the foot. Stage 1 is placed near the foot and stage 2 near the head, and ``dma_wd_out`` leaves at the head.
+* The ring node sits at the foot in the ``ring_clk`` domain. A bridge carries each register access to the ``clk`` domain, where the registers and counters live.
+
+Spine
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Contents
+   * - Skid buffer
+     - Two entries at the request port. ``req_ready`` is driven from a flop. A request whose bank has no credit waits at the head, and so do the requests behind it.
+   * - Request check and hash
+     - Reserved-bit and ``pbn`` check on the head entry, then the bank and set hash of the interface specification (section Placement). It is fixed and has no configuration.
+   * - Dispatch register
+     - One 102-bit register shared by the four banks, with a valid bit for each bank. It carries the request fields, the set and the error flag.
+   * - Credits
+     - ``IN_FLIGHT`` per bank. A credit is taken when a request is loaded into the dispatch register and returned when its response leaves the bank's response FIFO.
+   * - Response FIFOs
+     - One per bank, ``IN_FLIGHT`` entries of 70 bits, bypassed when empty. The credits bound the responses of a bank. Its FIFO always has room, and the bank needs no ready input.
+   * - Merge
+     - Round robin over the four FIFOs into the response port register. The register holds while ``resp_ready`` is low.
+   * - Init gate
+     - ``req_ready`` stays low until all four banks raise ``init_done``.
+   * - Ring node and bridge
+     - Ring node in ``ring_clk``, registers and counters in ``clk``, joined by a four-phase level handshake.
+   * - Pass-through
+     - Two stages of 576 flops with no reset and no enable.
+
+A malformed request is not dropped at the spine. It travels to the bank that its hash selects, with the error flag set, and its ERROR response returns in order with that bank's other responses.
+
+Bank ports
+~~~~~~~~~~
+
+Every bank port is on ``clk`` and is registered on both sides of the boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 8 8 69
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous active-low reset from the top's synchronizer, registered once inside the bank
+   * - ``req_valid``
+     - in
+     - 1
+     - One request from the dispatch register. There is no ready, because the credits stand in for it.
+   * - ``req_data``
+     - in
+     - 102
+     - op [1:0], tag [9:2], volume [21:10], extent [45:22], generation [57:46], pbn [93:58], set [100:94], error flag [101]
+   * - ``resp_valid``
+     - out
+     - 1
+     - From the bank response register
+   * - ``resp_data``
+     - out
+     - 70
+     - tag [7:0], status [11:8], pbn [47:12], birth [59:48], pool index [69:60]
+   * - ``init_done``
+     - out
+     - 1
+     - High once the 128 tag sets are cleared after reset
+   * - ``free_count``
+     - out
+     - 11
+     - Free pool entries (0 to 1,024), from a register
+   * - ``scan_en``
+     - in
+     - 1
+     -
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 6
+     - Bank scan chains. ``scan_out`` is driven low until scan insertion.
+
+The spine adds the bank number above the pool index to form the 12-bit ``version`` field of the response.
+
+Bank
+----
+
+A bank serves its requests in acceptance order through two stages. The tag stage finds the extent's way and decides the operation. The pool stage reads and writes the version chain. Their SRAMs are single-port with a one-cycle read: ``rd_out`` is registered at the rising edge that samples the address.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Contents
+   * - Input register and input FIFO
+     - The input register takes every dispatched request. A FIFO of ``IN_FLIGHT`` entries, bypassed when empty, holds requests while the tag stage waits.
+   * - Tag stage
+     - Four ``fakeram7_128x64`` (128 sets, one SRAM per way). Read, compare with the tracker overlay, way compare, invalid-way search, victim choice, allocation and the operation's outcome, then the tag write.
+   * - Ordering tracker
+     - Set, way and whole new tag entry (or cleared) of the tag write that has not landed yet.
+   * - Eviction counter
+     - 2 bits, zero after reset, advanced after each evicting fill in acceptance order.
+   * - Allocator
+     - Free bitmap of 1,024 flops, a finder and a prefetch queue of free indices. ``free_count`` is the population count of the bitmap.
+   * - Pool queue
+     - ``IN_FLIGHT`` entries between the tag stage and the pool stage. Each holds the decided action, the head index, the allocated index and the request fields that the pool stage needs.
+   * - Pool stage
+     - Four ``fakeram_256x64`` (pool index [1:0] selects the SRAM, [9:2] the row). The chain walker follows links one hop per cycle. The fork engine writes new heads, rewrites a head's PBN, replaces an evicted head and appends at the tail.
+   * - Free walker
+     - A queue of ``IN_FLIGHT`` chain heads. It reads links in pool cycles that no request uses and frees each entry once its link is read.
+   * - Response register
+     - Drives ``resp_valid`` and ``resp_data``.
+   * - Tag clear
+     - After reset a counter clears the 128 tag sets, one per cycle, and then raises ``init_done``.
+
+Tag entries and pool entries are 64-bit SRAM words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Fields, LSB first
+   * - Tag entry
+     - valid, volume [11:0], extent [23:0], head index [9:0], head birth [11:0], the rest zero
+   * - Pool entry
+     - pbn [35:0], birth [11:0], link [9:0], link_valid, the rest zero
+
+Tag stage
+~~~~~~~~~
+
+We name the cycles of a request relative to its tag read. In cycle R the set address is on the tag SRAMs. Cycle C follows, in which the read data, the tracker overlay, the compares, the allocation and the outcome are worked out, and the request enters the pool queue at its end. A request that changes the tag writes it in cycle W, the cycle after C. The tag SRAMs do no read in W, and the next request waits one cycle in the input register or at the head of the FIFO. The input FIFO absorbs dispatch during these waits. It needs no more than ``IN_FLIGHT`` entries because the credits bound the requests in the bank.
+
+The requests that change the tag are a fill that returns FILLED on an absent extent, a fill that makes a new head, a fork that returns FORKED and an invalidate that hits. No other outcome writes the tag, and neither does a tail append.
+
+The ordering tracker is the tag write register itself. Because of the one-cycle wait, only the request directly behind a tag write can read stale SRAM data. That request replaces the tracked way's read data with the tracker's entry before the way compare, the invalid-way search and the victim choice. The tracker is matched on the set alone, never on volume and extent, because two different extents in one set can race for the same invalid way.
+
+Allocator
+~~~~~~~~~
+
+The finder takes the lowest free index of the bitmap, masked by the indices already in the prefetch queue and the one it found in the previous cycle, and pushes it into the prefetch queue. The index handed out in a cycle is still queued during that cycle. No index can therefore be found twice. Allocation happens only in cycle C, from the head of the prefetch queue. An empty queue in C means FULL for that request, even if the bitmap has just received a free. A queued index keeps its bitmap bit until it is handed out, and ``free_count`` counts it as free.
+
+Frees from the pool stage (a returned reservation) and from the free walker set bits at the end of the cycle that frees them. A freed index can reach the prefetch queue two cycles later at the earliest.
+
+Pool stage
+~~~~~~~~~~
+
+The pool stage serves one request at a time in pool queue order. Its first access comes in the cycle after the last access of the request before it, and every write of a request is issued before the next request's first read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Request
+     - Pool accesses
+   * - Lookup
+     - One read per hop
+   * - Fill, extent absent, invalid way
+     - One write at the allocated index
+   * - Fill, extent absent, evicting
+     - Read the victim's head and keep its link, then write the new version at the victim's head index
+   * - Fill or fork, new head (FILLED, FORKED)
+     - One write at the allocated index, linking to the old head
+   * - Fork, UPDATED
+     - Read the head, write it back with the new PBN
+   * - Fill, generation below the head's birth
+     - One read per hop to the tail, then when FILLED the new version and the rewritten tail link
+   * - EXISTS at the head, STALE
+     - One read of the head
+   * - Invalidate (hit)
+     - None. The head index is pushed onto the free walker's queue.
+   * - MISS, FULL, ERROR
+     - None
+
+Two cases need care.
+
+* An evicting fill needs no free entry because the new version takes the victim head's index. It hands the free walker only the victim head's saved link, and only if that link is valid. Handing over the head itself would free the entry that the fill has just written.
+* A fill below the head's birth reserves a free entry in cycle C, in acceptance order, through the same path as any allocation. With none free the answer is FULL, even where the fill would have ended EXISTS. If the walk ends EXISTS, the reserved index goes back to the bitmap. Reserving late, at the tail, would let a younger fork take the last free entry first.
+
+An invalidate or an evicting fill whose push finds the walker queue full holds the pool stage until there is room.
+
+Free walker
+~~~~~~~~~~~
+
+The walker takes the pool port in every cycle that the pool stage leaves unused. It reads an entry, frees it at the end of that cycle and follows its link. At the end of a chain it takes the next head from its queue. While the bitmap is empty and the walker has work, a toggle gives the walker every other pool cycle. A bank short of entries thus recovers them even under full load. Because the walk runs in the background, a long chain never holds the pool stage, and the other banks never wait for it through the credits and the request port. The interface specification (section Freeing) leaves the timing of frees open.
+
+Pipeline and latency
+--------------------
+
+A lookup that resolves at the head and meets no contention loads these registers. It is accepted at edge 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Edge
+     - Register loaded
+     - Where
+   * - 0
+     - Skid buffer
+     - Spine
+   * - 1
+     - Dispatch register (credit taken)
+     - Spine
+   * - 2
+     - Bank input register
+     - Bank
+   * - 3
+     - Tag SRAM read data (end of R)
+     - Bank
+   * - 4
+     - Pool queue (end of C)
+     - Bank
+   * - 5
+     - Pool SRAM read data of the head
+     - Bank
+   * - 6
+     - Bank response register
+     - Bank
+   * - 7
+     - Response FIFO of the bank (an empty FIFO takes the response straight into its output stage)
+     - Spine
+   * - 8
+     - Response port register, ``resp_valid`` high (credit returned)
+     - Spine
+   * - 9
+     - The consumer samples ``resp_valid``
+     - Outside
+
+A head hit takes 9 cycles against the limit of 10. Each further hop adds one pool read between edges 5 and 6, and so one cycle, which the limit of 10 plus one per hop allows.
+
+Credit round trip
+~~~~~~~~~~~~~~~~~
+
+A credit is taken at edge 1 and returned at edge 8. The returned credit can be used from the next cycle and next loads the dispatch register at edge 9. A credit is therefore busy for 8 edges, and a bank can accept at most ``IN_FLIGHT`` requests in 8 cycles. With 7 credits a stream to one bank reaches 7/8 of the clock rate, 875 accepts per 1,000 cycles, which misses the goal of 990. ``IN_FLIGHT`` of 8 or more gives one accept per cycle per bank while requests resolve at the head and ``resp_ready`` stays high.
+
+Timing
+------
+
+The slow corner is judged with a 5% late derate on cells and nets and 30 ps of setup uncertainty. The SRAMs have only a typical view and take a 10% derate.
+
+Hop loop
+~~~~~~~~
+
+The chain walk makes one hop per cycle. The loop starts at one pool SRAM's clock and ends at the address pins of another, through the bank mux, the birth compare and the next-address select. The cycle gives 1,111 - 30 = 1,081 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Planned (ps)
+   * - SRAM clock to ``rd_out`` (218 ps typical, plus 10%)
+     - 240
+   * - Wire from the pool pins into the channel
+     - 30
+   * - Bank mux, 4:1 over the pool SRAMs
+     - 60
+   * - Birth compare, 12 bits
+     - 100
+   * - Next-address select and fanout to four SRAMs
+     - 70
+   * - Wire back to ``addr_in`` and ``ce_in``
+     - 50
+   * - SRAM setup
+     - 50
+   * - Total
+     - 600
+
+The logic and wire figures are slow-corner estimates with the 5% derate included. They leave about 480 ps for skew between SRAM clock pins and for detours. The first synthesis replaces them with timed figures. Because the loop is the bank's longest path, the chain walker is placed in the channel between the SRAM columns (see Floorplan).
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bank's ports are registered on both sides. Each crossing is one register-to-register path, split between the two levels. Both budgets count from the mean clock arrival at the registers, which the clock plan keeps within the window given under Clocking.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Bank ports
+     - Outside the bank (ps)
+     - Covers
+     - Left inside (ps)
+   * - Inputs
+     - 550
+     - Dispatch register and the wire up the spine
+     - 1,081 - 550 = 531
+   * - Outputs
+     - 500
+     - Wire and the response FIFO write at the foot
+     - 1,081 - 500 = 581
+
+The outside figures are large because the upper banks sit more than 140 um above the foot. Inside, each path is a short wire from the east edge to a register.
+
+Top port budgets
+~~~~~~~~~~~~~~~~
+
+These budgets are the specification's assumption about the chip around the block. They count from the mean clock arrival at the registers, with a minimum of zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Ports
+     - Clock
+     - Outside, each way
+     - Left inside
+   * - ``req_*``
+     - ``clk``
+     - 500 ps
+     - 581 ps
+   * - ``resp_*``
+     - ``clk``
+     - 445 ps
+     - 636 ps
+   * - ``dma_wd_in``, ``dma_wd_out``
+     - ``clk``
+     - 555 ps
+     - 526 ps
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 4 ns
+     - 5.97 ns
+
+Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output carries 4 fF. The resets pass synchronizers and get a bounded delay in the SDC. The scan ports are timed in mode ``shift``, in which both clocks run at 100 MHz.
+
+Clocking
+--------
+
+``clk`` enters at the foot of the spine. A trunk runs up the spine to the four partition clock pins and to the top's flops. Inside each bank the tree starts at its clock pin, at mid-height of the east edge. The SRAM clock pins hang on the register tree after clock tree synthesis, with no separate macro tree.
+
+The targets hold at every flop and every SRAM clock pin, across both levels, on late derated arrivals at the slow corner, from the ``clk`` port with its driver.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Target
+     - Value
+   * - Insertion delay
+     - at most 595 ps
+   * - Window across both levels
+     - at most 100 ps
+   * - Top tree to the partition clock pins
+     - about 245 ps, window 30 ps
+   * - Bank tree from its clock pin
+     - about 265 ps, window 50 ps
+   * - SRAM clock pins against the flops
+     - offset up to 5 ps
+   * - Top's own flops
+     - inside the sink range below
+
+The ranges add as follows.
+
+* Earliest sink: 245 - 15 + 265 - 25 = 470 ps. Latest: 245 + 15 + 265 + 25 + 5 = 555 ps. The window before derate is 85 ps.
+* With the 5% late derate the latest sink lands at 555 x 1.05 = 583 ps, 12 ps under the limit of 595 ps. The earliest lands at 493 ps, which makes the derated window 90 ps.
+
+A plan that aimed at 480 to 580 ps nominal would land at 504 to 609 ps derated and miss the limit. The targets are therefore set on derated arrivals.
+
+``ring_clk`` has its own small tree at the foot of the spine, reaching only the ring node and the ring half of the bridge.
+
+Clock gates are ``wfvbc_clock_gate`` cells, which synthesis maps onto ``ICGx1_ASAP7_75t_R``. Their ``test_enable`` is ``scan_en``, which keeps every gated flop clocked during shift.
+
+Resets and scan
+---------------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous at the pins. Each feeds a ``wfvbc_sync`` in its own domain. Every flop has a synchronous reset or none, because the ASAP7 scan flops have no asynchronous reset. The synchronized ``rst_n`` goes to the banks, which register it once more inside.
+
+The ring bridge has one half in each domain, each reset by its own domain's reset. The two halves exchange a four-phase level handshake through ``wfvbc_sync`` pairs, so either half can be reset alone without a false or lost answer. While the main half is in reset it answers every access with ERROR. After its reset the ring node drops flits until it has seen an idle cycle, so it never takes a data flit for a header. The interface specification (section Resets) gives the minimum lengths and what each reset clears.
+
+The design is full scan. A chain stays inside one clock domain and one level and holds at most 1,000 flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Chains
+     - Owner
+     - Flops (estimate)
+     - Capacity
+   * - 0 to 23
+     - Banks, 6 each, on the bank boundary (bank *k* uses 6 *k* to 6 *k* + 5)
+     - About 3,300 a bank at ``IN_FLIGHT`` 8, 4,200 at 12
+     - 6,000 a bank
+   * - 24 to 30
+     - Top, ``clk``
+     - About 4,400 at 8, 5,500 at 12
+     - 7,000
+   * - 31
+     - Top, ``ring_clk``
+     - About 100
+     - 1,000
+
+The free bitmap (1,024), the input FIFO and the pool queue (about 200 flops per ``IN_FLIGHT`` step together) dominate a bank. The pass-through stages (1,152) and the response FIFOs (280 flops per step) dominate the top.
+
+Floorplan
+---------
+
+Bank floorplan
+~~~~~~~~~~~~~~
+
+The bank is about 100 um wide and 136 um tall. We draw it as placed on the left of the spine, in R0.
+
+* Two facing columns of SRAMs stand on the west side. The west column (pool 0, pool 1, tag 0, tag 1, from the bottom) sits at the west edge in MY with its pins facing east. The east column (pool 2, pool 3, tag 2, tag 3) stands about 30 um further east in R0 with its pins facing west. Pools are at the bottom and tags at the top.
+* A column is 2 x 42.0 + 2 x 21.6 = 127.2 um of SRAM, plus three gaps of about 2 um, 133.2 um in all. That leaves about 1.4 um at each end of the 136 um height.
+* The 30 um channel between the columns holds the tag compare and the chain walker. The four pools fill the lowest 86 um. A walker at mid-height in the channel is at most 43 um along and 15 um across from any pool pin, about 45 um in a straight line.
+* The east region, from about 63 um to the east edge (37 um wide), holds the input register and FIFO, the pool queue, the tracker, the bitmap and the response register.
+* The ports are on the east edge with ``clk`` at mid-height. Their 201 pins need about 26 um of the 136 um edge on M6 at two tracks (128 nm).
+* Signals route on M1 to M6. The grid uses M1 and M2 rails and M5 and M6 straps, with its pins on M6.
+
+The bank's area is 13,600 um². The eight SRAMs take 4 x 16.72 x 21.6 + 4 x 16.72 x 42.0 = 4,254 um², which leaves about 9,350 um² for cells. At the starting utilization of 53% that is about 4,950 um² of cells, or about 0.2 um² a cell for 25,000 placed cells. The 2 um gaps between SRAMs are covered by placement blockage, and no plain channel is wider than 10 um.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The top is about 262 um wide and 280 um tall.
+
+* ``u_bank0`` (bottom) and ``u_bank2`` (top) are on the left in R0. ``u_bank1`` and ``u_bank3`` are on the right in MY. Every bank thus has its ports on the edge that faces the spine.
+* The two partitions of each column are 5 um apart. Height: 136 + 5 + 136 = 277 um plus margins. Width: 100 + 60 + 100 = 260 um plus margins.
+* The spine is about 60 um wide. The port logic, the response FIFOs and the ring node are at its foot, pass-through stage 1 near the foot and stage 2 near the head.
+* The top routes signals on M1 to M7. M8 and M9 carry its grid, which joins the partitions' M6 pins.
+
+Every top port lies on the bottom or the top edge, within the spine's width, on M5 and M7 at two tracks or more apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Edge
+     - Pins
+   * - Bottom
+     - ``dma_wd_in`` 576, request 114, response 74, ring 34, scan 65, clocks 2, resets 2, in all 867
+   * - Top
+     - ``dma_wd_out`` 576
+
+At two tracks a pin takes 96 nm on M5 (pitch 48 nm) and 128 nm on M7 (pitch 64 nm). That gives 1/0.096 + 1/0.128 = 10.4 + 7.8 = about 18 pins per um. The bottom edge needs 867 / 18.2 = 48 um and the top edge 576 / 18.2 = 32 um. On M5 alone the bottom edge would need 867 x 0.096 = 83 um, wider than the spine. With a 60 um spine the bottom edge has 1,090 places, 79% used.
+
+About 970 wires run the height of the spine: the 576 pass-through bits between the stages, and the upper banks' request, response, status and scan wires (2 x 103 + 2 x 71 + 2 x 12 + 2 x 12 = 396). The spine has 60 / 0.048 = 1,250 M5 tracks and 60 / 0.064 = 937 M7 tracks, 2,187 in all. The long wires use a little under half of them.
+
+Power
+-----
+
+The static IR drop is limited to 3% of the supply per rail in total (21 mV at 0.7 V). A bank's grid hangs from the top's grid, so the drops of the two levels add. We give 1.0% (7 mV) to each bank and 2.0% (14 mV) to the top. The drop is figured with 1.5 mW for each SRAM, 12 mW for the eight SRAMs of a bank.
+
+The top's IR-drop run counts each bank with the power of that bank's own run. The top's limits need no figure for the banks.
+
+Cells and libraries
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Rule
+     - Limit
+   * - Starting utilization of a bank
+     - 53%
+   * - Plain channel width
+     - at most 10 um
+   * - SLVT cells
+     - at most 32% of cells
+   * - Hold buffers
+     - under 10% of standard-cell area
+
+Cell counts
+~~~~~~~~~~~
+
+The plan asks for about 25,000 placed cells in each bank and 13,000 in the top, 4 x 25,000 + 13,000 = 113,000 in all. Counting the units, a bank synthesizes to about 14,000 cells at ``IN_FLIGHT`` 8 and 16,000 at 12, 500 a step. The top synthesizes to about 13,000 at 8 and grows by about 700 a step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Placed, planned
+     - Synthesized, from the units, ``IN_FLIGHT`` 8
+     - Synthesized, from the units, ``IN_FLIGHT`` 12
+   * - Bank, each
+     - 25,000
+     - 14,000
+     - 16,000
+   * - Top
+     - 13,000
+     - 13,000
+     - 15,800
+   * - Whole block
+     - 113,000
+     - 69,000
+     - 79,800
+
+Placement adds tap cells, buffers, the clock tree and hold buffers to the synthesized count. ``IN_FLIGHT`` is set after the first synthesis, within 8 to 12, to the value whose expected placed total comes nearest 113,000. The measured counts go here.
+
+.. list-table:: Measured cell counts
+   :header-rows: 1
+
+   * - Part
+     - Synthesized, ``IN_FLIGHT`` 8
+     - Synthesized, ``IN_FLIGHT`` 12
+     - Placed
+   * - Bank, each
+     - to be measured at the first synthesis
+     - to be measured at the first synthesis
+     - to be measured at the first synthesis
+   * - Top
+     - to be measured at the first synthesis
+     - to be measured at the first synthesis
+     - to be measured at the first synthesis
+   * - ``IN_FLIGHT`` chosen
+     - to be measured at the first synthesis
+     -
+     -
+
+Protocol model check
+--------------------
+
+Two Murphi models in ``model/murphi/`` check the design before the RTL is complete. One covers the messages between the spine and one bank: credits, response FIFOs, backpressure and errored requests. The other covers the bank pipeline: the tag stage with its tracker, the allocator, the pool stage and the free walker. Their findings and the rules that the RTL must follow are recorded beside them. No model results are recorded yet.
+
+The rules fixed so far are these.
+
+* The tracker is a single entry, the tag write register, because the tag read waits one cycle after every tag write. It is loaded at the end of C and retires at the end of W, at the edge at which the SRAM write lands. It is matched on the set alone.
+* The eviction counter advances only at the end of C of an evicting fill.
+* Allocation and reservation are taken only in C from the prefetch queue. An empty queue answers FULL at once, with no retry.
+* A tail append writes the new version first and rewrites the tail link in the next cycle. A reservation that ends EXISTS is freed at the edge that loads the response register, and a reservation is never handed to the walker.
+* An evicting fill reads the victim head in its first pool cycle and, in the second, writes the new version and pushes the saved link. It holds without using the pool port while the walker queue is full.
+* A credit returned in a cycle can be used from the next cycle. The counter update is count minus take plus return. Errored requests take and return a credit like any other.
