@@ -87,4 +87,80 @@ package wfvbc_pkg;
     logic [PBN_W-1:0] pbn;
   } version_entry_t;
 
+  // BANK REQUEST AND RESPONSE WORDS
+  typedef struct packed {
+    logic error;
+    logic [SET_W-1:0] set;
+    logic [PBN_W-1:0] pbn;
+    logic [GEN_W-1:0] gen;
+    logic [EXTENT_W-1:0] extent;
+    logic [VOLUME_W-1:0] volume;
+    logic [TAG_W-1:0] tag;
+    logic [OP_W-1:0] op;
+  } bank_req_t;
+
+  typedef struct packed {
+    logic [INDEX_W-1:0] index;
+    logic [GEN_W-1:0] birth;
+    logic [PBN_W-1:0] pbn;
+    logic [STATUS_W-1:0] status;
+    logic [TAG_W-1:0] tag;
+  } bank_resp_t;
+
+  // POOL STAGE ACTIONS
+  localparam int ACTION_W = 3;
+  localparam logic [ACTION_W-1:0] POOL_NONE = 3'd0;     // answer only
+  localparam logic [ACTION_W-1:0] POOL_WALK = 3'd1;     // walk from the head
+  localparam logic [ACTION_W-1:0] POOL_APPEND = 3'd2;   // walk, then append at the tail
+  localparam logic [ACTION_W-1:0] POOL_WRITE = 3'd3;    // write one new version
+  localparam logic [ACTION_W-1:0] POOL_UPDATE = 3'd4;   // rewrite the head PBN
+  localparam logic [ACTION_W-1:0] POOL_EVICT = 3'd5;    // replace the victim head
+  localparam logic [ACTION_W-1:0] POOL_FREE = 3'd6;     // hand the chain to the walker
+
+  // POOL QUEUE ENTRY
+  typedef struct packed {
+    logic [ACTION_W-1:0] action;
+    logic [STATUS_W-1:0] status;
+    logic [TAG_W-1:0] tag;
+    logic [GEN_W-1:0] gen;               // walk limit, or birth of the new version
+    logic [PBN_W-1:0] pbn;
+    logic [INDEX_W-1:0] head;
+    logic [INDEX_W-1:0] alloc;
+    logic link_valid;                    // new version links to head
+  } pool_op_t;
+
+  localparam int PREFETCH_DEPTH = 4;      // prefetched free indices per bank
+
+  // POINTER AND COUNTER WIDTHS
+  function automatic int ceil_log2(input int value);
+    int width;
+    width = 0;
+    while ((1 << width) < value)
+      width = width + 1;
+    return width;
+  endfunction
+
+  // REGISTER RING
+  localparam int RING_ADDRESS_W = 8;
+  localparam int RING_HOPS_W = 4;
+  localparam int RING_STATUS_W = 2;
+  localparam logic [1:0] RING_READ = 2'd0;
+  localparam logic [1:0] RING_WRITE = 2'd1;
+  localparam logic [1:0] RING_RESPONSE = 2'd2;
+  localparam logic [RING_STATUS_W-1:0] RING_OK = 2'd0;
+  localparam logic [RING_STATUS_W-1:0] RING_ERROR = 2'd1;
+  localparam logic [RING_STATUS_W-1:0] RING_BAD_ADDRESS = 2'd2;
+
+  // REGISTER MAP
+  localparam logic [RING_ADDRESS_W-1:0] REG_ID = 8'h00;
+  localparam logic [RING_ADDRESS_W-1:0] REG_CONFIG = 8'h01;
+  localparam logic [RING_ADDRESS_W-1:0] REG_STATUS = 8'h02;
+  localparam logic [RING_ADDRESS_W-1:0] REG_FREE_COUNT0 = 8'h04;
+  localparam logic [RING_ADDRESS_W-1:0] REG_ACCEPTED = 8'h08;
+  localparam logic [RING_ADDRESS_W-1:0] REG_HITS = 8'h09;
+  localparam logic [RING_ADDRESS_W-1:0] REG_MISSES = 8'h0A;
+  localparam logic [RING_ADDRESS_W-1:0] REG_FULLS = 8'h0B;
+  localparam logic [RING_ADDRESS_W-1:0] REG_ERRORS = 8'h0C;
+  localparam logic [RING_W-1:0] ID_VALUE = 16'h5646;
+
 endpackage
