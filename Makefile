@@ -1,0 +1,5 @@
+LEVEL ?= wfvbc_bank
+
+.DEFAULT_GOAL := place
+
+include $(sort $(wildcard mk/*.mk))

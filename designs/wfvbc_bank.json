@@ -1,0 +1,77 @@
+{
+  "top": "wfvbc_bank",
+  "files": [
+    "rtl/wfvbc_pkg.sv",
+    "rtl/wfvbc_clock_gate.sv",
+    "rtl/wfvbc_tag_ram.sv",
+    "rtl/wfvbc_pool_ram.sv",
+    "rtl/wfvbc_bank_find_first.sv",
+    "rtl/wfvbc_bank_alloc.sv",
+    "rtl/wfvbc_bank_input.sv",
+    "rtl/wfvbc_bank_tracker.sv",
+    "rtl/wfvbc_bank_tag.sv",
+    "rtl/wfvbc_bank_pool_queue.sv",
+    "rtl/wfvbc_bank_walker.sv",
+    "rtl/wfvbc_bank_pool.sv",
+    "rtl/wfvbc_bank_response.sv",
+    "rtl/wfvbc_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "wfvbc_tb",
+    "files": [
+      "rtl/wfvbc_sync.sv",
+      "rtl/wfvbc_skid_buffer.sv",
+      "rtl/wfvbc_dispatch.sv",
+      "rtl/wfvbc_response_fifo.sv",
+      "rtl/wfvbc_response_merge.sv",
+      "rtl/wfvbc_passthrough.sv",
+      "rtl/wfvbc_bridge_main.sv",
+      "rtl/wfvbc_bridge_ring.sv",
+      "rtl/wfvbc_registers.sv",
+      "rtl/wfvbc_ring_node.sv",
+      "rtl/wfvbc.sv",
+      "tb/wfvbc_ref_pkg.sv",
+      "tb/wfvbc_stim_pkg.sv",
+      "tb/wfvbc_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": null,
+  "model": null,
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/wfvbc_bank/config.mk",
+    "sdc": [
+      "constraints/wfvbc_bank.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,242 @@
+source $::env(FLOW_DIR)/common/open.tcl
+open_stage_db
+
+set block [ord::get_db_block]
+set dbu [[$block getTech] getDbUnitsPerMicron]
+set site [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+# SETTINGS
+set target_utilization 0.53
+set macro_gap 2.0                      ;# between macros of one column
+set channel_width 30.0                 ;# between the two columns
+set core_margin_x [expr {20 * $site_width}]
+set core_margin_y [expr {5 * $row_height}]
+set halo 1.0                           ;# rows cut around every macro
+set hold_room 2.0                      ;# soft blockage beside each pin edge
+set region_width 12.0                  ;# walker and tag compare strip in the channel
+set pin_pitch 0.48
+set pin_layer M4
+
+# MACROS BY QUERY
+# Pools and tags are told apart by master, and their order by the index in
+# the wrapper's generate scope (u_pool/g_ram[k], u_tag/g_way[k]).
+proc find_macros {block master_name} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    if {![regexp {\[(\d+)\\?\]} [$inst getName] -> index]} {
+      error "no index in macro instance [$inst getName]"
+    }
+    lappend found [list $index $inst]
+  }
+  return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
+}
+
+set pools [find_macros $block fakeram_256x64]
+set tags [find_macros $block fakeram7_128x64]
+if {[llength $pools] != 4 || [llength $tags] != 4} {
+  error "expected 4 pool and 4 tag SRAMs, found [llength $pools] and [llength $tags]"
+}
+set west_column [list [lindex $pools 0] [lindex $pools 1] [lindex $tags 0] [lindex $tags 1]]
+set east_column [list [lindex $pools 2] [lindex $pools 3] [lindex $tags 2] [lindex $tags 3]]
+
+# AREAS FROM SYNTHESIS
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# CORE SIZE
+# Each macro sits on a row boundary, so the column height follows the rows.
+# The width gives the target utilization over the whole core, macros included.
+set column_top 0.0
+foreach inst $west_column {
+  set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+  if {$column_top > 0} {
+    set column_top [snap_up [expr {$column_top + $macro_gap}] $row_height]
+  }
+  set column_top [expr {$column_top + $height}]
+}
+set core_height [snap_up $column_top $row_height]
+set core_width [snap_up [expr {($cell_area + $macro_area) / ($target_utilization * $core_height)}] $site_width]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+
+initialize_floorplan \
+  -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# MACRO COLUMNS
+# West column in MY so that its pins face east, east column in R0 so that its
+# pins face west. Both face the channel that holds the tag compare and walker.
+set macro_width [expr {[[[lindex $pools 0] getMaster] getWidth] / double($dbu)}]
+set west_x $core_margin_x
+set east_x [expr {$core_margin_x + [snap_up [expr {$macro_width + $channel_width}] $site_width]}]
+foreach {column x orientation} [list $west_column $west_x MY $east_column $east_x R0] {
+  set y $core_margin_y
+  foreach inst $column {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+    set y [expr {$core_margin_y + [snap_up [expr {$y - $core_margin_y + $height + $macro_gap}] $row_height]}]
+  }
+}
+
+# HALOS
+set margin [expr {round($halo * $dbu)}]
+foreach inst [concat $west_column $east_column] {
+  odb::dbBox_create $inst $margin $margin $margin $margin
+}
+
+# ROWS AND TAPS
+# The halo cuts the rows around each macro. The 2 um gaps inside a column are
+# left without rows.
+tapcell \
+  -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $halo \
+  -halo_width_y $halo
+
+# HOLD BUFFER ROOM
+# Each SRAM input needs about five hold buffers once the tree is built. A soft
+# blockage beside every pin edge keeps global placement out and leaves the rows
+# free for the buffers that repair places later.
+foreach inst [concat $west_column $east_column] {
+  set box [$inst getBBox]
+  set room [expr {round($hold_room * $dbu)}]
+  set gap [expr {round($halo * $dbu)}]
+  if {[$inst getOrient] eq "MY"} {
+    set x1 [expr {[$box xMax] + $gap}]
+    set x2 [expr {$x1 + $room}]
+  } else {
+    set x2 [expr {[$box xMin] - $gap}]
+    set x1 [expr {$x2 - $room}]
+  }
+  set blockage [odb::dbBlockage_create $block $x1 [$box yMin] $x2 [$box yMax]]
+  $blockage setSoft
+}
+
+# LOGIC REGION
+# The chain walker and the tag compare sit in the channel, between the SRAMs
+# that they read, so every SRAM pin is near the logic that uses it. The placer
+# keeps other cells out of a region, so it is a strip down the middle of the
+# channel and the channel's sides stay open to the rest of the logic. The
+# tracker belongs to the east region. One region serves both, because global
+# placement charges every soft blockage against each region's free area.
+set core [$block getCoreArea]
+set channel_middle [expr {($west_x + $macro_width + $east_x) / 2}]
+set region [odb::dbRegion_create $block channel_logic]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region \
+  [expr {round(($channel_middle - $region_width / 2) * $dbu)}] [$core yMin] \
+  [expr {round(($channel_middle + $region_width / 2) * $dbu)}] [$core yMax]
+set group [odb::dbGroup_create $region channel_logic]
+set members 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isBlock] || [string match u_tag/u_tracker/* $name]} {
+    continue
+  }
+  if {[string match u_pool/* $name] || [string match u_tag/* $name]} {
+    $group addInst $inst
+    incr members
+  }
+}
+if {$members == 0} {
+  error "no pool stage or tag stage cells found for the channel"
+}
+puts "channel_logic: $members cells"
+
+# MACRO CHECK
+set macros [concat $west_column $east_column]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macro [$inst getName] lies outside the core"
+  }
+  foreach other $macros {
+    if {$other eq $inst} {
+      continue
+    }
+    set obox [$other getBBox]
+    if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+      error "macros [$inst getName] and [$other getName] overlap"
+    }
+  }
+}
+
+# PINS
+# Every port is on the east edge, facing the spine. The clock sits at
+# mid-height, inputs above it and outputs below, each group in name and bit order.
+proc port_key {name} {
+  if {[regexp {^(.*)\[(\d+)\]$} $name -> base bit]} {
+    return [list $base $bit]
+  }
+  return [list $name 0]
+}
+
+set inputs {}
+set outputs {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || $name eq "clk"} {
+    continue
+  }
+  set entry [concat [port_key $name] [list $name]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    lappend inputs $entry
+  } elseif {[$bterm getIoType] eq "OUTPUT"} {
+    lappend outputs $entry
+  } else {
+    error "port $name is neither input nor output"
+  }
+}
+set inputs [lsort -dictionary -index 0 [lsort -integer -index 1 $inputs]]
+set outputs [lsort -dictionary -index 0 [lsort -integer -index 1 $outputs]]
+
+set layer [[$block getTech] findLayer $pin_layer]
+lassign [[$block findTrackGrid $layer] getGridPatternY 0] track_origin track_count track_step
+set track_pitch [expr {$track_step / double($dbu)}]
+set track_offset [expr {$track_origin / double($dbu)}]
+proc on_track {y} {
+  return [expr {$::track_offset + round(($y - $::track_offset) / $::track_pitch) * $::track_pitch}]
+}
+
+# Each pin is asked for on the die edge and pulled in by half its length, and
+# the placer notes that for every pin.
+suppress_message PPL 70
+set middle [on_track [expr {$die_height / 2}]]
+place_pin -pin_name clk -layer $pin_layer -location [list $die_width $middle] -force_to_die_boundary
+set step [expr {round($pin_pitch / $track_pitch) * $track_pitch}]
+set y $middle
+foreach entry $inputs {
+  set y [expr {$y + $step}]
+  place_pin -pin_name [lindex $entry 2] -layer $pin_layer -location [list $die_width $y] -force_to_die_boundary
+}
+set y $middle
+foreach entry $outputs {
+  set y [expr {$y - $step}]
+  place_pin -pin_name [lindex $entry 2] -layer $pin_layer -location [list $die_width $y] -force_to_die_boundary
+}
+
+write_stage_db
