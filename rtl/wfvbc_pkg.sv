@@ -2,7 +2,7 @@
 package wfvbc_pkg;
 
   // SIZING
-  localparam int IN_FLIGHT = 8;               // entries in flight per bank, 8 to 12
+  localparam int IN_FLIGHT = 12;               // entries in flight per bank, 8 to 12
   localparam int BANKS = 4;
   localparam int SETS = 128;
   localparam int WAYS = 4;

@@ -1,0 +1,38 @@
+Runs
+====
+
+One row a run that decided something. Slack in ps at SS unless marked, area in um2 of standard cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - bank_001a
+     - wfvbc_bank, ``IN_FLIGHT`` 8
+     - placement
+     - 0 (+29)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 2,849
+     - bank_001_first_synthesis
+   * - bank_001b
+     - wfvbc_bank, ``IN_FLIGHT`` 12
+     - placement
+     - 0 (+12)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3,302
+     - bank_001_first_synthesis
