@@ -321,7 +321,7 @@ Latency and throughput
 
 A request that is transferred at edge 0 and resolves at its chain's head without contention has ``resp_valid`` high after edge 8. The consumer samples it at edge 9. Each further version read on the chain adds one cycle. For a lookup the limit is 10 cycles plus one cycle per hop. A fill below the head walks to the tail and writes twice, so fills, forks and invalidates have a looser limit without contention: 14 cycles plus one cycle per version in the extent's chain.
 
-With ``resp_ready`` held high, the cache accepts one request per cycle while requests resolve at the head, whether they spread over all banks or all go to one extent. A fill, a fork that writes a new head, an invalidate, or an evicting fill holds its bank's tag stage for one extra cycle, and a walk holds the bank's pool for one cycle per version read. Each bank can hold 8 requests in flight (``IN_FLIGHT``), and a request for a bank with none left waits at the port (``req_ready`` low), which also holds back requests for other banks.
+With ``resp_ready`` held high, the cache accepts one request per cycle while requests resolve at the head, whether they spread over all banks or all go to one extent. A fill, a fork that writes a new head, an invalidate, or an evicting fill holds its bank's tag stage for one extra cycle, and a walk holds the bank's pool for one cycle per version read. Each bank can hold 12 requests in flight (``IN_FLIGHT``), and a request for a bank with none left waits at the port (``req_ready`` low), which also holds back requests for other banks.
 
 Pass-through bus
 ~~~~~~~~~~~~~~~~
