@@ -38,23 +38,37 @@
       "rtl/wfvbc_response_fifo.sv",
       "rtl/wfvbc_response_merge.sv",
       "rtl/wfvbc_passthrough.sv",
-      "rtl/wfvbc_bridge_main.sv",
-      "rtl/wfvbc_bridge_ring.sv",
-      "rtl/wfvbc_registers.sv",
       "rtl/wfvbc_ring_node.sv",
+      "rtl/wfvbc_bridge_ring.sv",
+      "rtl/wfvbc_bridge_main.sv",
+      "rtl/wfvbc_registers.sv",
       "rtl/wfvbc.sv",
+      "tb/models/fakeram7_128x64.sv",
+      "tb/models/fakeram_256x64.sv",
       "tb/wfvbc_ref_pkg.sv",
       "tb/wfvbc_stim_pkg.sv",
       "tb/wfvbc_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_bank0",
+    "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=single_extent",
+      "+test=same_set",
+      "+test=alloc",
+      "+test=fork_then_lookups",
+      "+test=full_pool",
+      "+test=long_invalidate",
+      "+test=resets",
+      "+test=ring",
+      "+test=backpressure",
+      "+test=random +seed=1"
     ]
   },
-  "spec": null,
-  "model": null,
+  "spec": "doc/interface.rst",
+  "model": "model/wfvbc_model.py",
   "macros": [
     "fakeram7_128x64",
     "fakeram_256x64"
