@@ -67,3 +67,17 @@ build = "openroad -no_init -no_splash -exit flow/wfvbc_bank/faults/turn_pool_mac
 command = "make check-floorplan"
 says = "FAIL  orientation"
 needs = ["build/wfvbc_bank/2_1_floorplan.odb", "build/wfvbc_bank/3_place.odb"]
+
+[[fault]]
+name = "floating_flop_clock"
+build = "openroad -no_init -no_splash -exit scripts/faults/floating_flop_clock.tcl"
+command = "make clock-report CLOCK_REPORT_ARGS='-levels bank -corners SS -bank-db build/wfvbc_bank/3_place.odb -bank-spef estimate -only clocked\\*'"
+says = "FAIL  clocked sinks bank SS"
+needs = ["build/wfvbc_bank/3_place.odb"]
+
+[[fault]]
+name = "allocator_all_slvt"
+build = "openroad -no_init -no_splash -exit scripts/faults/slvt_swap.tcl"
+command = "make design-figures DESIGN_FIGURES_ARGS='--levels bank --bank-db build/wfvbc_bank/3_place.odb'"
+says = "FAIL  bank SLVT share"
+needs = ["build/wfvbc_bank/2_1_floorplan.odb", "build/wfvbc_bank/3_place.odb"]

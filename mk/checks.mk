@@ -1,0 +1,39 @@
+# OWN CHECKS
+# These read what the flow and signoff left and rebuild nothing. Each prints PASS or FAIL and
+# exits non-zero on a failure, a missing input or a time-out. Arguments go through the *_ARGS
+# variables, for example CLOCK_REPORT_ARGS='-bank-db build/wfvbc_bank/3_place.odb -bank-spef estimate'.
+
+CHECKS_OUT := build/own_checks
+FLAT_TIMING_ARGS ?=
+CLOCK_REPORT_ARGS ?=
+DESIGN_FIGURES_ARGS ?=
+FOURSTATE_ARGS ?=
+
+# $(call checked,NAME,COMMAND)
+define checked
+	@mkdir -p $(CHECKS_OUT)
+	@( $(2) ) > $(CHECKS_OUT)/$(1).log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|INFO|[A-Z ]+ (PASS|FAIL))' $(CHECKS_OUT)/$(1).log; \
+	echo "$(1): $(CHECKS_OUT)/$(1).log"; exit $$status
+endef
+
+.PHONY: own-checks flat-timing clock-report design-figures fourstate
+
+own-checks:
+	@status=0; \
+	for check in fourstate design-figures clock-report flat-timing; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "OWN CHECKS FAIL"; else echo "OWN CHECKS PASS"; fi; exit $$status
+
+flat-timing:
+	$(call checked,flat_timing,tclsh scripts/flat_timing.tcl -out $(CHECKS_OUT)/flat_timing $(FLAT_TIMING_ARGS))
+
+clock-report:
+	$(call checked,clock_report,tclsh scripts/clock_report.tcl -out $(CHECKS_OUT)/clock_report $(CLOCK_REPORT_ARGS))
+
+design-figures:
+	$(call checked,design_figures,timeout 600 $(OPENROAD) -no_init -no_splash -exit -threads 2 -python scripts/design_figures.py $(DESIGN_FIGURES_ARGS))
+
+fourstate:
+	$(call checked,fourstate,tests/fourstate/run.sh $(FOURSTATE_ARGS))

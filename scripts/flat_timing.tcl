@@ -1,0 +1,137 @@
+set script [file normalize [info script]]
+source [file join [file dirname $script] sta_session.tcl]
+set banks {u_bank0 u_bank1 u_bank2 u_bank3}
+
+# Run by tclsh, this file is the driver. It starts itself in sta, once for each mode and corner,
+# so that no figure mixes two corners, and each session takes its settings from the environment.
+if {[info commands read_liberty] eq ""} {
+  # DRIVER
+  set options [parse_options {
+    top-netlist build/signoff/wfvbc/layout/final.v
+    bank-netlist build/signoff/wfvbc_bank/layout/final.v
+    top-spef build/signoff/wfvbc/parasitics/CORNER.spef
+    bank-spef build/signoff/wfvbc_bank/parasitics/CORNER.spef
+    sdc constraints/wfvbc.MODE.sdc
+    modes {func shift}
+    corners {SS FF}
+    out build/own_checks/flat_timing
+    timeout 3600
+    threads 4
+    paths 5
+  } $argv]
+  set out [dict get $options out]
+  file mkdir $out
+  set failures 0
+  proc item {passed name detail} {
+    if {!$passed} {
+      incr ::failures
+    }
+    puts [format "%s  %s: %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
+  }
+
+  # INPUTS
+  set needed [list [dict get $options top-netlist] [dict get $options bank-netlist]]
+  foreach corner [dict get $options corners] {
+    lappend needed [for_corner [dict get $options top-spef] $corner] [for_corner [dict get $options bank-spef] $corner]
+  }
+  foreach mode [dict get $options modes] {
+    lappend needed [string map [list MODE $mode] [dict get $options sdc]]
+  }
+  puts "reading [join [lsort -unique $needed] {, }]"
+  set missing [missing_inputs $needed]
+  if {[llength $missing] > 0} {
+    item 0 inputs "missing [join $missing {, }]. Flat timing needs both levels' final netlists and extracted parasitics."
+    puts "FLAT TIMING FAIL: cannot run"
+    exit 1
+  }
+
+  # SESSIONS
+  foreach mode [dict get $options modes] {
+    foreach corner [dict get $options corners] {
+      set name "$mode $corner"
+      set settings [list FLAT_MODE $mode FLAT_CORNER $corner FLAT_WORK $out FLAT_PATHS [dict get $options paths] \
+        FLAT_TOP_NETLIST [dict get $options top-netlist] FLAT_BANK_NETLIST [dict get $options bank-netlist] \
+        FLAT_TOP_SPEF [for_corner [dict get $options top-spef] $corner] \
+        FLAT_BANK_SPEF [for_corner [dict get $options bank-spef] $corner] \
+        FLAT_SDC [string map [list MODE $mode] [dict get $options sdc]]]
+      if {[catch {run_session sta $script $settings $out/$mode.$corner.log [dict get $options timeout] \
+                    [dict get $options threads]} results]} {
+        item 0 "session $name" $results
+        continue
+      }
+      set seen {}
+      foreach result $results {
+        lassign $result kind
+        dict incr seen $kind
+        switch -- $kind {
+          annotation {
+            lassign $result - count
+            item [expr {$count == 0}] "parasitics $name" "$count drivers without full parasitics"
+          }
+          clocking {
+            lassign $result - count
+            item [expr {$count == 0}] "clocking $name" "$count check_setup lines on unclocked registers or loops"
+          }
+          setup - hold {
+            lassign $result - wns tns violations
+            item [expr {$wns >= 0}] "$kind $name" "WNS $wns ps, TNS $tns ps, $violations endpoints failing"
+          }
+          crossing {
+            lassign $result - direction check slack start end
+            item [expr {$slack >= 0}] "crossing $direction $check $name" "$slack ps from $start to $end"
+          }
+          default {
+            item 0 "session $name" "unparsed result '$result'"
+          }
+        }
+      }
+      foreach kind {annotation clocking setup hold} {
+        if {![dict exists $seen $kind]} {
+          item 0 "session $name" "no $kind result, see $out/$mode.$corner.log"
+        }
+      }
+    }
+  }
+  puts "FLAT TIMING [expr {$failures ? "FAIL" : "PASS"}]: $failures failed"
+  exit [expr {$failures ? 1 : 0}]
+}
+
+# SESSION
+set corner [session_setting FLAT_CORNER]
+read_libraries [corner_libraries $corner [session_setting FLAT_WORK]]
+load_flat [session_setting FLAT_TOP_NETLIST] [session_setting FLAT_BANK_NETLIST] \
+  [session_setting FLAT_TOP_SPEF] [session_setting FLAT_BANK_SPEF] $banks
+
+# The SDC measures the mean clock arrival for its port budgets, so the parasitics come first.
+set ::clock_tree_built 1
+read_sdc [session_setting FLAT_SDC]
+result annotation [unannotated_drivers]
+
+sta::redirect_string_begin
+check_setup -verbose -no_clock -loops
+set lines [llength [lsearch -all -inline -not [split [string trim [sta::redirect_string_end]] \n] {}]]
+result clocking $lines
+
+# SLACK
+foreach {check side} {setup max hold min} {
+  result $check [ps [sta::worst_slack_cmd $side]] [ps [sta::total_negative_slack_cmd $side]] \
+    [sta::endpoint_violation_count $side]
+}
+
+# PATHS ACROSS THE BANK BOUNDARY
+set bank_cells [get_cells $banks]
+set crossings [dict create \
+  in [get_pins -of_objects $bank_cells -filter "direction == input"] \
+  out [get_pins -of_objects $bank_cells -filter "direction == output"]]
+foreach {direction pins} $crossings {
+  set pins [lmap pin $pins {expr {[string match */clk [get_full_name $pin]] ? [continue] : $pin}}]
+  foreach {check side} {setup max hold min} {
+    set ends [find_timing_paths -through $pins -path_delay $side -group_path_count [session_setting FLAT_PATHS] \
+      -endpoint_path_count 1 -sort_by_slack]
+    foreach end $ends {
+      result crossing $direction $check [ps [$end slack]] [get_full_name [get_property $end startpoint]] \
+        [get_full_name [get_property $end endpoint]]
+    }
+  }
+}
+puts "SESSION DONE"
