@@ -119,7 +119,7 @@ Every port except the ring ports and the resets is sampled or launched on the ri
 Request and response handshakes
 -------------------------------
 
-A request is transferred on a rising edge of ``clk`` at which ``req_valid`` and ``req_ready`` are both high. A response is transferred on a rising edge at which ``resp_valid`` and ``resp_ready`` are both high. While ``resp_valid`` is high and ``resp_ready`` is low, ``resp_valid`` and ``resp_data`` hold their values. ``req_ready`` may fall while ``req_valid`` is high, and the requester may change or withdraw a request that has not been transferred.
+A request is transferred on a rising edge of ``clk`` at which ``req_valid`` and ``req_ready`` are both high. A response is transferred on a rising edge at which ``resp_valid`` and ``resp_ready`` are both high. While ``resp_valid`` is high and ``resp_ready`` is low, ``resp_valid`` and ``resp_data`` hold their values. ``resp_data`` carries no meaning while ``resp_valid`` is low, and can be unknown until the first response after reset. ``req_ready`` may fall while ``req_valid`` is high, and the requester may change or withdraw a request that has not been transferred.
 
 Request word
 ~~~~~~~~~~~~
@@ -352,7 +352,7 @@ The ring carries packets of 16-bit flits. A packet is one unbroken run of cycles
      - ``address``
      - Register address
 
-The data flit of a write request carries the value to write, and that of a read request is zero. The node takes a request packet whose ``hops`` is zero. It forwards every other packet flit by flit, whatever its length, one ``ring_clk`` cycle later, with ``hops`` decremented by one in the header of a request. Responses and reserved kinds are forwarded unchanged. A request with ``hops`` zero that is not exactly two flits long is dropped without a response, and so is a request that arrives while the node is still serving an earlier one. The ``status`` field of a request and the data flit of a read request are not used.
+The data flit of a write request carries the value to write, and that of a read request is zero. ``ring_out_data`` carries no meaning while ``ring_out_valid`` is low. The node takes a request packet whose ``hops`` is zero. It forwards every other packet flit by flit, whatever its length, one ``ring_clk`` cycle later, with ``hops`` decremented by one in the header of a request. Responses and reserved kinds are forwarded unchanged. A request with ``hops`` zero that is not exactly two flits long is dropped without a response, and so is a request that arrives while the node is still serving an earlier one. The ``status`` field of a request and the data flit of a read request are not used.
 
 For each request that it takes, the node sends one response packet: a header with kind 2, ``hops`` zero, the status and the request's address, then a data flit with the register's value (zero for a write or an error). The ring carries one transaction at a time, so the response never meets another packet. A flit that arrives while the node sends its response, or in the idle cycle after it, is dropped.
 

@@ -69,7 +69,8 @@ module wfvbc_fourstate_tb;
     if (clk_edges >= TOP_RESET_EDGE) begin
       expect_known("req_ready", req_ready, 1);
       expect_known("resp_valid", resp_valid, 1);
-      expect_known("resp_data", resp_data, RESP_W);
+      if (resp_valid !== 1'b0)
+        expect_known("resp_data", resp_data, RESP_W);
       expect_known("scan_out", scan_out, SCAN_CHAINS);
     end
     if (clk_edges >= BANK_RESET_EDGE) begin
@@ -89,7 +90,8 @@ module wfvbc_fourstate_tb;
   always @(negedge ring_clk) begin
     if (ring_edges >= RING_RESET_EDGE) begin
       expect_known("ring_out_valid", ring_out_valid, 1);
-      expect_known("ring_out_data", ring_out_data, RING_W);
+      if (ring_out_valid !== 1'b0)
+        expect_known("ring_out_data", ring_out_data, RING_W);
     end
   end
 
