@@ -409,7 +409,7 @@ Registers are 16 bits wide. Unused bits read as zero.
 
 The counters are 16 bits wide and wrap. A write to a counter clears it when bit 0 of the written value is one, and leaves it unchanged otherwise, with status OK in both cases. A clear wins over an event counted in the same cycle. A read returns the value held in the cycle in which the main clock domain takes the access. FREE_COUNT counts entries that are neither in a chain, reserved, nor waiting for the free walker.
 
-The node moves each access to the main clock domain over a four-phase handshake with two-flop synchronizers each way. An access takes about 4 ``clk`` cycles in the main domain, and the response header leaves 6 ``ring_clk`` cycles after the request's data flit when ``clk`` runs at 900 MHz.
+The node moves each access to the main clock domain over a four-phase handshake with two-flop synchronizers each way. An access takes about 4 ``clk`` cycles in the main domain. With ``clk`` at 900 MHz the main domain takes the access (reads the register or clears the counter) within two ``ring_clk`` cycles after the request's data flit, and the response header leaves 6 ``ring_clk`` cycles after that flit.
 
 Resets
 ------
