@@ -1,0 +1,25 @@
+# CONTINUOUS INTEGRATION
+# The README's test command. Function checks on both levels, the bank through
+# placement, and the constraints of both levels against their limits.
+
+CI_OUT := build/ci
+JOBS ?= 12
+
+.PHONY: ci test-model function-top function-bank early-top
+
+ci: test-model function-top function-bank
+	$(MAKE) ci-bank
+	$(MAKE) early-top
+
+test-model:
+	$(PYTHON) -m pytest -q tests
+
+function-top:
+	$(SIGNOFF) run signoff/wfvbc.toml -j $(JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/wfvbc
+
+function-bank:
+	$(SIGNOFF) run signoff/wfvbc_bank.toml -j $(JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/wfvbc_bank
+
+early-top:
+	$(MAKE) LEVEL=wfvbc synth
+	$(SIGNOFF) run signoff/wfvbc.toml --early build/wfvbc/1_synth.v --out $(CI_OUT)/wfvbc.early
