@@ -36,3 +36,13 @@ One row a run that decided something. Slack in ps at SS unless marked, area in u
      - not run
      - 3,302
      - bank_001_first_synthesis
+   * - top_001
+     - wfvbc, ``IN_FLIGHT`` 12
+     - global route
+     - 0 (+139)
+     - 0
+     - not run
+     - 0
+     - not run
+     - 3,804
+     - top_001_first_placement
