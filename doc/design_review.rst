@@ -87,3 +87,18 @@ The plan was reviewed by working concrete request sequences, floorplan figures a
      - serious
      - A packet is one unbroken run of valid cycles, and packets are separated by idle cycles. After reset the node drops flits until it has seen an idle cycle.
      - ``resets``, ``ring``
+   * - L1
+     - A fill below the head walks to the tail and writes two entries, so it answered in 14 cycles where the specification held every request to 10 plus one per hop. Found by the ``latency`` run.
+     - minor
+     - The interface specification keeps that limit for lookups, which the requirement covers, and gives fills, forks and invalidates 14 cycles plus one per version in the chain.
+     - ``latency``
+   * - L2
+     - ``resp_data`` was unknown in the first cycle after reset, with ``resp_valid`` low. Found by the four-state simulation.
+     - minor
+     - None in the design. The interface specification now says that data outputs carry no meaning while their valid is low, and the simulation checks them only while valid is high.
+     - Four-state simulation (``tests/fourstate``)
+   * - L3
+     - The entry reserved by a fill that ends EXISTS comes back to the pool 60 to 200 cycles later, so a fork accepted next can see FULL although the older fill used no entry.
+     - minor
+     - None. The interface specification counts that entry with the background frees, whose timing is not specified.
+     - ``alloc``
