@@ -16,4 +16,8 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-save_image -width 1000 $::env(IMAGE)
+set width 1000
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width $::env(IMAGE)
