@@ -25,8 +25,11 @@ early-top:
 	$(SIGNOFF) run signoff/wfvbc.toml --early build/wfvbc/1_synth.v --out $(CI_OUT)/wfvbc.early
 
 # README PICTURE
-# doc/images/wfvbc_bank_place.png is generated here from the placed bank.
+# doc/images/wfvbc_bank_place.png and wfvbc_place.png are generated here from
+# the placed bank and top.
 .PHONY: doc-picture
 doc-picture:
 	INPUT_DB=build/wfvbc_bank/3_place.odb IMAGE=doc/images/wfvbc_bank_place.png IMAGE_WIDTH=640 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit -threads 2 flow/common/picture.tcl
+	INPUT_DB=build/wfvbc/3_place.odb IMAGE=doc/images/wfvbc_place.png IMAGE_RESOLUTION=0.2 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit -threads 2 flow/wfvbc/picture.tcl

@@ -11,4 +11,8 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-save_image -resolution 0.1 -display_option {Layers/* false} $::env(IMAGE)
+set resolution 0.1
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution -display_option {Layers/* false} $::env(IMAGE)
