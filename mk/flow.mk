@@ -95,11 +95,32 @@ $(BUILD)/2_3_scan.odb: $(STAMPS)/scan.sha $(BUILD)/2_2_pdn.odb
 	$(call logged,2_3_scan,INPUT_DB=$(BUILD)/2_2_pdn.odb OUTPUT_DB=$@ $(STAGE_ENV) $(RUN_OPENROAD) $(SCAN_SCRIPT))
 
 # PLACEMENT
-$(STAMPS)/place.sha: $(BUILD)/2_3_scan.odb FORCE
+# A level with a global placement script of its own has its chains stitched
+# by location before repair and detailed placement, which its placement script
+# then does. Other levels place in one stage.
+GLOBAL_PLACE_SCRIPT := $(wildcard $(LEVEL_FLOW)/global_place.tcl)
+PLACE_INPUT := $(if $(GLOBAL_PLACE_SCRIPT),$(BUILD)/3_2_scan_stitch.odb,$(BUILD)/2_3_scan.odb)
+
+ifneq ($(GLOBAL_PLACE_SCRIPT),)
+$(STAMPS)/global_place.sha: $(BUILD)/2_3_scan.odb FORCE
+	$(call content_stamp,$< $(SDC_FUNC) $(GLOBAL_PLACE_SCRIPT) flow/common/open.tcl flow/common/constraints.tcl,)
+
+$(BUILD)/3_1_global_place.odb: $(STAMPS)/global_place.sha $(BUILD)/2_3_scan.odb
+	$(call logged,3_1_global_place,INPUT_DB=$(BUILD)/2_3_scan.odb OUTPUT_DB=$@ SDC_FILE=$(SDC_FUNC) $(STAGE_ENV) $(RUN_OPENROAD) $(GLOBAL_PLACE_SCRIPT))
+
+# SCAN STITCH
+$(STAMPS)/scan_stitch.sha: $(BUILD)/3_1_global_place.odb FORCE
+	$(call content_stamp,$< flow/common/scan_stitch.tcl flow/common/open.tcl,)
+
+$(BUILD)/3_2_scan_stitch.odb: $(STAMPS)/scan_stitch.sha $(BUILD)/3_1_global_place.odb
+	$(call logged,3_2_scan_stitch,INPUT_DB=$(BUILD)/3_1_global_place.odb OUTPUT_DB=$@ $(STAGE_ENV) $(RUN_OPENROAD) flow/common/scan_stitch.tcl)
+endif
+
+$(STAMPS)/place.sha: $(PLACE_INPUT) FORCE
 	$(call content_stamp,$< $(SDC_FUNC) $(PLACE_SCRIPT) flow/common/open.tcl flow/common/constraints.tcl flow/common/cell_report.tcl flow/common/picture.tcl,)
 
-$(BUILD)/3_place.odb: $(STAMPS)/place.sha $(BUILD)/2_3_scan.odb
-	$(call logged,3_place,INPUT_DB=$(BUILD)/2_3_scan.odb OUTPUT_DB=$@ SDC_FILE=$(SDC_FUNC) $(STAGE_ENV) $(RUN_OPENROAD) $(PLACE_SCRIPT))
+$(BUILD)/3_place.odb: $(STAMPS)/place.sha $(PLACE_INPUT)
+	$(call logged,3_place,INPUT_DB=$(PLACE_INPUT) OUTPUT_DB=$@ SDC_FILE=$(SDC_FUNC) $(STAGE_ENV) $(RUN_OPENROAD) $(PLACE_SCRIPT))
 	$(call logged,3_place_picture,INPUT_DB=$@ IMAGE=$(BUILD)/3_place.png QT_QPA_PLATFORM=offscreen $(RUN_OPENROAD) flow/common/picture.tcl)
 
 # CHECKS
@@ -118,3 +139,98 @@ ci-bank:
 
 clean-level:
 	rm -rf $(BUILD)
+
+# BACK END
+# Each stage below reads the database of the one before and writes its own.
+# A level may carry its own copy of any stage script.
+stage_script = $(firstword $(wildcard $(LEVEL_FLOW)/$(1).tcl) flow/common/$(1).tcl)
+COMMON_TCL := flow/common/open.tcl flow/common/constraints.tcl flow/common/corners.tcl
+SDC_SHIFT := constraints/$(LEVEL).shift.sdc
+VIEWS := $(BUILD)/views
+
+.PHONY: cts cts-repair grt route antenna fill final gds views scan-shift
+cts: $(BUILD)/4_1_cts.odb
+cts-repair: $(BUILD)/4_2_cts_repair.odb
+grt: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_2_route.odb
+antenna: $(BUILD)/5_3_antenna.odb
+fill: $(BUILD)/5_4_fill.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
+views: $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL)_ss.lib $(VIEWS)/$(LEVEL)_ff.lib $(VIEWS)/$(LEVEL).v
+
+# $(call stage_rule,NAME,INPUT,OUTPUT)
+define stage_rule
+$(STAMPS)/$(1).sha: $(2) FORCE
+	$$(call content_stamp,$(2) $(SDC_FUNC) $(SDC_SHIFT) $(call stage_script,$(1)) $(COMMON_TCL) flow/common/cell_report.tcl,)
+
+$(3): $(STAMPS)/$(1).sha $(2)
+	$$(call logged,$(basename $(notdir $(3))),INPUT_DB=$(2) OUTPUT_DB=$(3) SDC_FILE=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) $(STAGE_ENV) $(RUN_OPENROAD) $(call stage_script,$(1)))
+endef
+
+# CLOCK TREE
+$(eval $(call stage_rule,cts,$(BUILD)/3_place.odb,$(BUILD)/4_1_cts.odb))
+
+# POST-CTS REPAIR
+$(eval $(call stage_rule,cts_repair,$(BUILD)/4_1_cts.odb,$(BUILD)/4_2_cts_repair.odb))
+
+# GLOBAL ROUTE
+$(eval $(call stage_rule,global_route,$(BUILD)/4_2_cts_repair.odb,$(BUILD)/5_1_grt.odb))
+
+# DETAILED ROUTE
+$(eval $(call stage_rule,detail_route,$(BUILD)/5_1_grt.odb,$(BUILD)/5_2_route.odb))
+
+# ANTENNA
+$(eval $(call stage_rule,antenna,$(BUILD)/5_2_route.odb,$(BUILD)/5_3_antenna.odb))
+
+# FILL
+$(eval $(call stage_rule,fill,$(BUILD)/5_3_antenna.odb,$(BUILD)/5_4_fill.odb))
+
+# FINAL
+# The database, DEF and netlist are written ahead of extraction, and the
+# parasitics of both corners are read back for the final timing.
+$(eval $(call stage_rule,final,$(BUILD)/5_4_fill.odb,$(BUILD)/6_final.odb))
+
+$(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
+
+$(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/common/picture.tcl
+	$(call logged,6_final_picture,INPUT_DB=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(RUN_OPENROAD) flow/common/picture.tcl)
+
+# GDS
+# The layer map is the platform's technology file, with its LEF paths taken
+# from the DEF's folder, since KLayout reads them from there. Cells stay
+# instances. The SRAMs have no layout and stay empty.
+KLAYOUT_TECH := $(BUILD)/klayout.lyt
+
+$(KLAYOUT_TECH): $(BUILD)/6_final.def
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $@ --reference-dir $(BUILD) \
+	  --lef-files $$(sed -n 's/^set env(\(TECH_LEF\|SC_LEF\|ADDITIONAL_LEFS\)) "\(.*\)"$$/\2/p' $(ORFS_VARS) | sed 's|\$$::env(FLOW_HOME)|$(FLOW_HOME)|g')
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def $(KLAYOUT_TECH)
+	$(call logged,6_gds,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(BUILD)/6_final.def \
+	  -rd in_files="$$(sed -n 's/^set env(GDS_FILES) "\(.*\)"$$/\1/p' $(ORFS_VARS) | sed 's|\$$::env(FLOW_HOME)|$(FLOW_HOME)|g')" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+
+# HAND-OFF VIEWS
+# One session a corner, so that each view has only its own corner's delays.
+# The SDC loses its set_driving_cell, which write_timing_model would count
+# into every arc.
+$(VIEWS)/$(LEVEL).views.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(VIEWS)/$(LEVEL)_ss.lib $(VIEWS)/$(LEVEL).lef: $(BUILD)/6_final.odb $(VIEWS)/$(LEVEL).views.sdc flow/common/views.tcl
+	$(call logged,7_views_ss,INPUT_DB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef SDC_FILE=$(VIEWS)/$(LEVEL).views.sdc CORNER=ss VIEWS=$(VIEWS) $(STAGE_ENV) $(RUN_OPENROAD) flow/common/views.tcl)
+
+$(VIEWS)/$(LEVEL)_ff.lib: $(BUILD)/6_final.odb $(VIEWS)/$(LEVEL).views.sdc flow/common/views.tcl
+	$(call logged,7_views_ff,INPUT_DB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef SDC_FILE=$(VIEWS)/$(LEVEL).views.sdc CORNER=ff VIEWS=$(VIEWS) $(STAGE_ENV) $(RUN_OPENROAD) flow/common/views.tcl)
+
+$(VIEWS)/$(LEVEL).v: $(BUILD)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# SCAN SHIFT
+# A zero-delay shift through every chain of the final netlist.
+scan-shift: $(BUILD)/6_final.v
+	tests/scan/run_scan_shift.sh $< $(REPORTS)/scan_chains.txt $(ORFS_VARS) $(BUILD)/scan_shift

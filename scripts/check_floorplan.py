@@ -325,42 +325,76 @@ def check_scan(block):
             by_output[net.getId()] = inst
     tied = 0
     previous = {}
+    heads = {}
     for inst in flops:
         net = inst.findITerm("SI").getNet()
         drivers = [t for t in net.getITerms() if t.isOutputSignal()] if net is not None else []
-        if net is not None and net.getId() in by_output:
-            previous[inst.getName()] = by_output[net.getId()]
-        elif drivers and drivers[0].getInst().getMaster().getName().startswith("TIELO"):
+        if drivers and drivers[0].getInst().getMaster().getName().startswith("TIELO"):
             tied += 1
+            continue
+        source = scan_source(net, by_output)
+        if isinstance(source, str):
+            heads[inst.getName()] = source
+        elif source is not None:
+            previous[inst.getName()] = source
     if tied == len(flops):
         per_domain = ", ".join(f"{port}: {len(members)}" for port, members in sorted(domains.items()))
         record("scan chains", True, f"not stitched yet, every SI tied low; scan flops per domain {per_domain}; "
                f"at most {MAX_CHAIN} a chain once stitched")
         return
 
-    # Stitched: walk each chain back from its last flop.
+    # Stitched: walk each chain back from the flop that drives its scan_out.
     domain_of = {inst.getName(): port for port, members in domains.items() for inst in members}
-    feeds = {prev.getName() for prev in previous.values()}
     problems = []
     chains = 0
-    for inst in flops:
-        if inst.getName() in feeds:
+    reached = 0
+    ports = sorted(b.getName() for b in block.getBTerms() if re.fullmatch(r"scan_out\[\d+\]", b.getName()))
+    for port in ports:
+        index = port[len("scan_out"):]
+        tail = scan_source(block.findBTerm(port).getNet(), by_output)
+        if tail is None or isinstance(tail, str):
+            problems.append(f"{port} is not driven by a scan flop")
             continue
         chains += 1
         length = 0
         clocks = set()
-        current = inst
+        current = tail
+        head = tail
         while current is not None and length <= len(flops):
             length += 1
             clocks.add(domain_of.get(current.getName()))
+            head = current
             current = previous.get(current.getName())
+        reached += length
+        if heads.get(head.getName()) != "scan_in" + index:
+            problems.append(f"chain to {port} starts at {heads.get(head.getName(), 'no port')}")
         if length > MAX_CHAIN:
-            problems.append(f"chain ending at {inst.getName()} has {length} flops")
+            problems.append(f"chain to {port} has {length} flops")
         if len(clocks) > 1:
-            problems.append(f"chain ending at {inst.getName()} crosses {sorted(map(str, clocks))}")
+            problems.append(f"chain to {port} crosses {sorted(map(str, clocks))}")
+    if tied == 0 and reached != len(flops):
+        problems.append(f"{len(flops) - reached} scan flops are on no chain between the ports")
     record("scan chains", not problems and tied == 0,
-           "; ".join(problems) if problems else
-           (f"{tied} SI pins still tied" if tied else f"{chains} chains, none over {MAX_CHAIN}, each in one domain"))
+           "; ".join(problems[:10]) if problems else
+           (f"{tied} SI pins still tied" if tied else
+            f"{chains} chains from scan_in[k] to scan_out[k], none over {MAX_CHAIN}, each in one domain"))
+
+
+def scan_source(net, by_output):
+    """The flop or the port that feeds a scan net, through buffers and inverters."""
+    for _ in range(64):
+        if net is None:
+            return None
+        if net.getId() in by_output:
+            return by_output[net.getId()]
+        ports = [b for b in net.getBTerms() if b.getIoType() == "INPUT"]
+        if ports:
+            return ports[0].getName()
+        drivers = [t for t in net.getITerms() if t.isOutputSignal()]
+        if not drivers or not re.match(r"(BUF|INV|HB)", drivers[0].getInst().getMaster().getName()):
+            return None
+        net = drivers[0].getInst().findITerm("A").getNet()
+    return None
 
 
 # VT SHARE

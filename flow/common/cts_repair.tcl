@@ -1,0 +1,112 @@
+source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/common/constraints.tcl
+source $::env(FLOW_DIR)/common/corners.tcl
+source $::env(FLOW_DIR)/common/cell_report.tcl
+open_stage_db
+read_corner_libraries
+
+# Port budgets follow the tree through the SDC's mean clock arrival, so the
+# SDC is read with the tree marked as built.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+source $::env(SET_RC_TCL)
+set_wire_rc -clock -layer M5
+set reports $::env(REPORT_DIR)
+file mkdir $reports
+set block [ord::get_db_block]
+set dbu [[$block getTech] getDbUnitsPerMicron]
+
+# SETTINGS
+set hold_margin 10                     ;# ps, at both corners, for the top's flat timing
+set hold_share_limit 0.10              ;# hold buffers against standard-cell area
+
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */SDFH*]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+estimate_parasitics -placement
+
+proc cell_area {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}]
+}
+
+proc standard_cells {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  return $found
+}
+
+set timing $reports/4_2_cts_repair_timing.rpt
+file delete $timing
+report_corner_slacks $timing {ss ff}
+
+# SETUP
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+estimate_parasitics -placement
+
+# HOLD
+# The scan enable is left free, so the shift paths from QN to SI are repaired
+# alongside the functional ones. The SRAM inputs carry 50 ps of library hold.
+set before [standard_cells]
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -verbose
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+set known {}
+foreach name $before {
+  dict set known $name 1
+}
+set hold_count 0
+set hold_area 0.0
+set total_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  set total_area [expr {$total_area + [cell_area $inst]}]
+  if {![dict exists $known [$inst getName]]} {
+    incr hold_count
+    set hold_area [expr {$hold_area + [cell_area $inst]}]
+  }
+}
+set share [expr {$hold_area / $total_area}]
+set out [open $reports/4_2_hold_buffers.rpt w]
+puts $out [format "hold buffers %d, %.1f um2 of %.1f um2 standard cells, %.1f%%" $hold_count $hold_area $total_area \
+  [expr {100 * $share}]]
+close $out
+puts [format "cts_repair: %d hold buffers, %.1f um2, %.1f%% of standard-cell area" $hold_count $hold_area [expr {100 * $share}]]
+if {$share > $hold_share_limit} {
+  error [format "hold buffers take %.1f%% of the standard-cell area" [expr {100 * $share}]]
+}
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# REPORTS
+report_corner_slacks $timing {ss ff}
+report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 >> $timing
+report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -format full_clock_expanded \
+  -digits 1 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+set clock_report $reports/4_2_cts_repair_clock.rpt
+file delete $clock_report
+report_insertion $clock_report ss
+utl::redirectFileBegin $reports/4_2_cts_repair_area.rpt
+report_design_area
+utl::redirectFileEnd
+report_cells $reports/4_2_cts_repair_cells.rpt
+
+write_stage_db
