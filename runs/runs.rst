@@ -46,3 +46,13 @@ One row a run that decided something. Slack in ps at SS unless marked, area in u
      - not run
      - 3,804
      - top_001_first_placement
+   * - bank_002
+     - wfvbc_bank, ``IN_FLIGHT`` 12
+     - global route
+     - -0.6
+     - -0.7
+     - +5.8 (FF)
+     - 0
+     - not run
+     - 3,496
+     - bank_002_clock_tree

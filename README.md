@@ -6,17 +6,17 @@ Whitefish-VBC is the snapshot-aware extent-map cache of a storage DPU. It maps a
 
 ## Targets and results
 
-Every figure comes from the RTL of commit 717a741 (unchanged since), through the run named in its row. The runs are described in `runs/`; bench figures are from the sign-off command with the bench of commit 72c0465.
+Every figure comes from the RTL of commit 717a741 (unchanged since), through the run named in its row; the bank's back-end figures are from the scripts of commit 1bcd01b. The runs are described in `runs/`; bench figures are from the sign-off command with the bench of commit 72c0465.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.111 ns | bank placed: met, +12 ps; top placed: met, +139 ps (ideal clocks) | bank_001b, top_001 |
-| Hold at FF, 8 ps uncertainty | 0 ps slack | not yet measured (no clock tree at the placed stage) | |
+| Main clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.111 ns | bank after its clock tree and global route: -0.6 ps (2 endpoints); top placed: met, +139 ps (ideal clocks) | bank_002, top_001 |
+| Hold at FF, 8 ps uncertainty | 0 ps slack | bank after global route: +5.8 ps at FF, +15.9 ps at SS; top not yet measured | bank_002 |
 | Ring clock 100 MHz, scan shift 100 MHz | 10 ns | top placed: ring ports +5.7 ns, crossings +526 ps against their bound | top_001 |
 | Port budgets (request 500 ps, response 445 ps, bus 555 ps, ring 4 ns) | as listed | constrained and met at the placed top; early sign-off passes both levels | top_001 |
-| Insertion delay at every flop and SRAM clock pin | at most 595 ps | not yet measured flat | |
-| Skew across both levels | at most 100 ps | not yet measured flat | |
-| Hold buffers | under 10% of cell area | not yet inserted | |
+| Insertion delay at every flop and SRAM clock pin | at most 595 ps | bank alone: 261 to 316 ps late derated at SS from its clk pin; flat not yet measured | bank_002 |
+| Skew across both levels | at most 100 ps | bank alone: flop window 49.7 ps, SRAM pins 23 ps early to 32 ps late; flat not yet measured | bank_002 |
+| Hold buffers | under 10% of cell area | bank: 2,842 buffers, 5.9% of cell area; top not yet repaired | bank_002 |
 | SLVT share | at most 32% of cells | bank 28.6%, top 19.8% (placed) | bank_001b, top_001 |
 | Partition utilization at start | 53% | 53.0% | bank_001b |
 | Plain channels between partitions | at most 10 um | 5.04 um | top_001 |
@@ -39,7 +39,7 @@ Closed:
 - both levels synthesized and placed at 1.111 ns with setup met at SS, and the early sign-off of both levels passing in CI.
 
 Open:
-- scan chain stitching, clock trees, hold repair, routing, GDS and the bank's hand-off views (the bank's clock tree is built, see bank_002);
+- the bank is stitched into six chains, has its clock tree and hold repair, and is globally routed with no overflow, 0.6 ps short of setup at SS (bank_002). Detailed routing, GDS and its hand-off views are next. The top has no scan chains, clock tree or routing yet;
 - the full sign-off runs of both levels and modes, flat timing, the flat clock report and static IR drop;
 - `signoff/pending` lists the measured misses of the project's own checks;
 - four mutants survive. Two change only which free index the allocator hands out, one flips a spare tag bit, and one adds pool reads that no output uses. The specification leaves all four unobservable at the ports;
@@ -52,7 +52,7 @@ The test command is `make ci` (CI calls it through `.ci/run`). It runs the refer
 | Target | What it does |
 |---|---|
 | `make LEVEL=wfvbc_bank place` | bank synthesis, floorplan, grid, scan swap, placement and scan stitching |
-| `make LEVEL=wfvbc_bank route` | bank clock tree, repair, routing, fill, GDS |
+| `make LEVEL=wfvbc_bank grt`, `route`, `gds`, `views` | bank clock tree, repair and global route (run); detailed route, antenna, fill, GDS and hand-off views (scripted, not yet run to the end) |
 | `make LEVEL=wfvbc place` | bank views, then top synthesis through placement |
 | `make model` | the two Murphi models (outside CI, about 4 minutes) |
 | `make own-checks` | flat timing, clock report, design figures, four-state simulation |
