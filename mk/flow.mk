@@ -155,7 +155,7 @@ grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 antenna: $(BUILD)/5_3_antenna.odb
 fill: $(BUILD)/5_4_fill.odb
-final: $(BUILD)/6_final.odb
+final: $(BUILD)/6_final.odb $(BUILD)/6_final.png
 gds: $(BUILD)/6_final.gds
 views: $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL)_ss.lib $(VIEWS)/$(LEVEL)_ff.lib $(VIEWS)/$(LEVEL).v
 
@@ -198,14 +198,15 @@ $(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/common/picture.tcl
 
 # GDS
 # The layer map is the platform's technology file, with its LEF paths taken
-# from the DEF's folder, since KLayout reads them from there. Cells stay
-# instances. The SRAMs have no layout and stay empty.
+# from the DEF's folder, since KLayout reads them from there, tech LEF first.
+# Cells stay instances. The SRAMs have no layout and stay empty.
 KLAYOUT_TECH := $(BUILD)/klayout.lyt
 
 $(KLAYOUT_TECH): $(BUILD)/6_final.def
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  --output $@ --reference-dir $(BUILD) \
-	  --lef-files $$(sed -n 's/^set env(\(TECH_LEF\|SC_LEF\|ADDITIONAL_LEFS\)) "\(.*\)"$$/\2/p' $(ORFS_VARS) | sed 's|\$$::env(FLOW_HOME)|$(FLOW_HOME)|g')
+	  --lef-files $$(for name in TECH_LEF SC_LEF ADDITIONAL_LEFS; do \
+	    sed -n "s/^set env($$name) \"\(.*\)\"$$/\1/p" $(ORFS_VARS); done | sed 's|\$$::env(FLOW_HOME)|$(FLOW_HOME)|g')
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.def $(KLAYOUT_TECH)
 	$(call logged,6_gds,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(BUILD)/6_final.def \

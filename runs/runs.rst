@@ -56,3 +56,13 @@ One row a run that decided something. Slack in ps at SS unless marked, area in u
      - not run
      - 3,496
      - bank_002_clock_tree
+   * - bank_003
+     - wfvbc_bank, ``IN_FLIGHT`` 12
+     - global route (detailed route stopped in its fourth pass)
+     - -0.6
+     - -0.7
+     - +5.8 (FF)
+     - 0
+     - not run
+     - 3,506
+     - bank_003_route

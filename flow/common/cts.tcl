@@ -11,9 +11,9 @@ set block [ord::get_db_block]
 set dbu [[$block getTech] getDbUnitsPerMicron]
 
 # SETTINGS
-# Clock wires are estimated on M5 (19 ohm/um), not at the platform's 51 ohm/um,
-# which is what the tree is routed on and keeps the buffers from being
-# placed too close together.
+# Clock wires are estimated on M5 (19 ohm/um), where the tree is routed,
+# rather than at the platform's 51 ohm/um, which overstates their delay and
+# makes the builder buffer too often.
 set_wire_rc -clock -layer M5
 set tree_buffers {BUFx12_ASAP7_75t_SL}
 set root_buffer BUFx12_ASAP7_75t_SL
@@ -34,7 +34,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # SRAM CLOCK PINS OFF
 # The tree builder would give the SRAMs a macro tree of their own, clocked
 # well apart from the flops. Their clock pins are taken off the clock net
-# here and hung on leaves of the register tree afterwards.
+# here and hung on the register tree afterwards.
 set srams {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {

@@ -15,46 +15,37 @@ set hold_margin 10                     ;# ps, as after the tree
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */SDFH*]
 
-# SRAM PIN ALIGNMENT
+# SRAM PIN CHECK
 # An SRAM pin is a 24 nm square on M4 at the macro's edge, with M1 to M4
 # obstructed behind it, so the router reaches it only in M4 from outside and
-# needs the M3 and M5 tracks to fall right at the pin. The west column's pins
-# do. The east column's fall 20 nm off, and the router found no path to 11 of
-# them (DRT-0255). The east column therefore moves east by the few nm that
-# give its pins the west column's offsets to both track grids. The halos keep
-# their room and the supply vias stay on the SRAMs' M4 rails.
+# needs the M3 and M5 tracks to fall at the pin as they do for the west
+# column. The east column's pins, placed 20 nm off those tracks, stopped the
+# detailed router (DRT-0255). Moved 28 nm at this stage, the column was
+# reached, but the route stalled at about 5,100 violations, most of them M4
+# rect-only and V4 and M5 shorts, where the grid's vias land on the moved
+# SRAMs. The stage therefore stops until the floorplan places the column.
 set block [ord::get_db_block]
 proc track_offset {x layer} {
-  lassign [[[ord::get_db_block] findTrackGrid [[[ord::get_db_block] getTech] findLayer $layer]] getGridPatternX 0] origin count step
+  set tech [[ord::get_db_block] getTech]
+  lassign [[[ord::get_db_block] findTrackGrid [$tech findLayer $layer]] getGridPatternX 0] origin count step
   return [expr {($x - $origin) % $step}]
 }
-set west {}
-set east {}
+set reference ""
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend [expr {[$inst getOrient] eq "MY" ? "west" : "east"}] $inst
-  }
-}
-set reference [[[lindex $west 0] findITerm clk] getBBox]
-set shift ""
-for {set step 0} {$step < 200} {incr step} {
-  set edge [expr {[[[[lindex $east 0] findITerm clk] getBBox] xMin] + $step}]
-  if {[track_offset $edge M3] == [track_offset [$reference xMin] M3] &&
-      [track_offset $edge M5] == [track_offset [$reference xMin] M5]} {
-    set shift $step
+  if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "MY"} {
+    set reference [[[$inst findITerm clk] getBBox] xMin]
     break
   }
 }
-if {$shift eq ""} {
-  error "no shift puts the east SRAM pins on the west column's tracks"
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [$inst getOrient] ne "R0"} {
+    continue
+  }
+  set edge [[[$inst findITerm clk] getBBox] xMin]
+  if {[track_offset $edge M3] != [track_offset $reference M3] || [track_offset $edge M5] != [track_offset $reference M5]} {
+    error "[$inst getName] has its pins off the M3 and M5 tracks that the west column's pins sit on; place the east column on track in the floorplan"
+  }
 }
-foreach inst $east {
-  lassign [$inst getLocation] x y
-  $inst setPlacementStatus PLACED
-  $inst setLocation [expr {$x + $shift}] $y
-  $inst setPlacementStatus FIRM
-}
-puts "global_route: east SRAM column moved [expr {$shift / double([[$block getTech] getDbUnitsPerMicron])}] um east"
 
 # GLOBAL ROUTE
 # Signals on M2 to M6 and the clock on M4 to M6. M1 serves pin access only.

@@ -39,7 +39,7 @@ Closed:
 - both levels synthesized and placed at 1.111 ns with setup met at SS, and the early sign-off of both levels passing in CI.
 
 Open:
-- the bank is stitched into six chains, has its clock tree and hold repair, and is globally routed with no overflow, 0.6 ps short of setup at SS (bank_002). Detailed routing, GDS and its hand-off views are next. The top has no scan chains, clock tree or routing yet;
+- the bank is stitched into six chains, has its clock tree and hold repair, and is globally routed with no overflow, 0.6 ps short of setup at SS (bank_002). Detailed routing stops on 13 pins of the east SRAM column (DRT-0255), whose pins lie 20 nm off the M3 and M5 tracks, so the east column must be placed on track before the grid is built (bank_003). GDS and the hand-off views follow. The top has no scan chains, clock tree or routing yet;
 - the full sign-off runs of both levels and modes, flat timing, the flat clock report and static IR drop;
 - `signoff/pending` lists the measured misses of the project's own checks;
 - four mutants survive. Two change only which free index the allocator hands out, one flips a spare tag bit, and one adds pool reads that no output uses. The specification leaves all four unobservable at the ports;
