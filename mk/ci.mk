@@ -15,13 +15,14 @@ test-model:
 	$(PYTHON) -m pytest -q tests
 
 function-top:
-	$(SIGNOFF) run signoff/wfvbc.toml -j $(JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/wfvbc
+	$(SIGNOFF) run signoff/wfvbc.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/wfvbc
 
 function-bank:
-	$(SIGNOFF) run signoff/wfvbc_bank.toml -j $(JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/wfvbc_bank
+	$(SIGNOFF) run signoff/wfvbc_bank.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/wfvbc_bank
 
 early-top:
-	$(MAKE) LEVEL=wfvbc synth
+	$(MAKE) LEVEL=wfvbc_bank VIEW_SOURCE=build/wfvbc_bank/3_place.odb VIEWS=build/wfvbc_bank/views_placed views-timing
+	$(MAKE) LEVEL=wfvbc BANK_VIEWS=build/wfvbc_bank/views_placed synth
 	$(SIGNOFF) run signoff/wfvbc.toml --early build/wfvbc/1_synth.v --out $(CI_OUT)/wfvbc.early
 
 # README PICTURE

@@ -2,7 +2,7 @@
 # Each stage has a stamp of input hashes that is rewritten only when they
 # differ, so make sees a new date only then.
 
-THREADS := 4
+THREADS := 8
 PYTHON ?= python3
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
@@ -160,9 +160,10 @@ gds: $(BUILD)/6_final.gds
 views: $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL)_ss.lib $(VIEWS)/$(LEVEL)_ff.lib $(VIEWS)/$(LEVEL).v
 
 # $(call stage_rule,NAME,INPUT,OUTPUT)
+# A level may name further inputs of a stage in STAGE_INPUTS_<name>.
 define stage_rule
-$(STAMPS)/$(1).sha: $(2) FORCE
-	$$(call content_stamp,$(2) $(SDC_FUNC) $(SDC_SHIFT) $(call stage_script,$(1)) $(COMMON_TCL) flow/common/cell_report.tcl,)
+$(STAMPS)/$(1).sha: $(2) $$(STAGE_INPUTS_$(1)) FORCE
+	$$(call content_stamp,$(2) $(SDC_FUNC) $(SDC_SHIFT) $(call stage_script,$(1)) $(COMMON_TCL) flow/common/cell_report.tcl $$(STAGE_INPUTS_$(1)),)
 
 $(3): $(STAMPS)/$(1).sha $(2)
 	$$(call logged,$(basename $(notdir $(3))),INPUT_DB=$(2) OUTPUT_DB=$(3) SDC_FILE=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) $(STAGE_ENV) $(RUN_OPENROAD) $(call stage_script,$(1)))
@@ -214,20 +215,48 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def $(KLAYOUT_TECH)
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 
 # HAND-OFF VIEWS
-# One session a corner, so that each view has only its own corner's delays.
-# The SDC loses its set_driving_cell, which write_timing_model would count
-# into every arc.
-$(VIEWS)/$(LEVEL).views.sdc: $(SDC_FUNC)
+# The abstract, a timing model a corner, the netlist, the parasitics, the
+# GDS and both modes' SDC, in build/LEVEL/views. Each timing model is written
+# in a session of its own, so that it has only its own corner's delays, from
+# an SDC without set_driving_cell, which write_timing_model would count into
+# every arc. VIEW_SOURCE and VIEWS may point at an earlier database: without
+# the final parasitics the models then carry estimated wires and an ideal
+# clock, which serves to synthesize against.
+VIEW_SOURCE ?= $(BUILD)/6_final.odb
+VIEW_SPEF := $(if $(filter %/6_final.odb,$(VIEW_SOURCE)),$(BUILD)/6_final.spef)
+VIEW_CORNERS := ss tt ff
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL)_$(corner).lib)
+
+.PHONY: views-timing
+views-timing: $(VIEW_LIBS) $(VIEWS)/$(LEVEL).lef
+views: views-timing $(VIEWS)/$(LEVEL).v $(VIEWS)/$(LEVEL).spef $(VIEWS)/$(LEVEL).gds \
+  $(VIEWS)/$(LEVEL).func.sdc $(VIEWS)/$(LEVEL).shift.sdc
+
+$(STAMPS)/$(notdir $(VIEWS)).sha: $(VIEW_SOURCE) FORCE
+	$(call content_stamp,$(VIEW_SOURCE) $(VIEW_SPEF) $(SDC_FUNC) flow/common/views.tcl flow/common/open.tcl,$(VIEW_CORNERS))
+
+$(VIEWS)/$(LEVEL).timing.sdc: $(STAMPS)/$(notdir $(VIEWS)).sha
 	@mkdir -p $(@D)
-	sed '/^set_driving_cell/d' $< > $@
+	grep -v '^ *set_driving_cell' $(SDC_FUNC) > $@
 
-$(VIEWS)/$(LEVEL)_ss.lib $(VIEWS)/$(LEVEL).lef: $(BUILD)/6_final.odb $(VIEWS)/$(LEVEL).views.sdc flow/common/views.tcl
-	$(call logged,7_views_ss,INPUT_DB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef SDC_FILE=$(VIEWS)/$(LEVEL).views.sdc CORNER=ss VIEWS=$(VIEWS) $(STAGE_ENV) $(RUN_OPENROAD) flow/common/views.tcl)
+$(VIEWS)/$(LEVEL)_%.lib: $(VIEWS)/$(LEVEL).timing.sdc
+	$(call logged,7_views_$*,INPUT_DB=$(VIEW_SOURCE) VIEW_CORNER=$* VIEW_SDC=$< VIEW_SPEF=$(VIEW_SPEF) VIEW_DIR=$(VIEWS) $(STAGE_ENV) $(RUN_OPENROAD) flow/common/views.tcl)
 
-$(VIEWS)/$(LEVEL)_ff.lib: $(BUILD)/6_final.odb $(VIEWS)/$(LEVEL).views.sdc flow/common/views.tcl
-	$(call logged,7_views_ff,INPUT_DB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef SDC_FILE=$(VIEWS)/$(LEVEL).views.sdc CORNER=ff VIEWS=$(VIEWS) $(STAGE_ENV) $(RUN_OPENROAD) flow/common/views.tcl)
+$(VIEWS)/$(LEVEL).lef: $(VIEWS)/$(LEVEL)_ss.lib
 
 $(VIEWS)/$(LEVEL).v: $(BUILD)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(LEVEL).spef: $(BUILD)/6_final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(LEVEL).gds: $(BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(LEVEL).%.sdc: constraints/$(LEVEL).%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -11,7 +11,7 @@ top:
 	$(MAKE) LEVEL=$(TOP) place cells-picture
 
 top-views:
-	$(MAKE) LEVEL=$(TOP) bank-views
+	$(MAKE) LEVEL=wfvbc_bank views
 
 top-early:
 	$(MAKE) LEVEL=$(TOP) early
@@ -22,36 +22,28 @@ top-congestion:
 ifeq ($(LEVEL),$(TOP))
 
 # BANK VIEWS
-# Written from the bank level's placed database, one corner a session. The
-# Liberty comes from the bank's functional SDC without set_driving_cell.
+# The top reads the routed bank's hand-off views. CI synthesizes the top
+# against views of the placed bank (BANK_VIEWS=build/wfvbc_bank/views_placed),
+# since only the ports matter there.
 BANK_BUILD := build/wfvbc_bank
-BANK_SOURCE ?= $(BANK_BUILD)/3_place.odb
-BANK_ORFS_VARS := $(BANK_BUILD)/orfs/objects/asap7/wfvbc_bank/base/vars.tcl
-BANK_SDC := constraints/wfvbc_bank.func.sdc
-BANK_VIEWS := $(BUILD)/bank
-BANK_CORNERS := ss tt ff
-BANK_LIBS := $(foreach corner,$(BANK_CORNERS),$(BANK_VIEWS)/wfvbc_bank_$(corner).lib)
+BANK_VIEWS ?= $(BANK_BUILD)/views
+export BANK_VIEWS
+BANK_VIEW_FILES := $(foreach corner,ss tt ff,$(BANK_VIEWS)/wfvbc_bank_$(corner).lib) $(BANK_VIEWS)/wfvbc_bank.lef
 
 .PHONY: bank-views cells-picture congestion
-bank-views: $(BANK_LIBS) $(BANK_VIEWS)/wfvbc_bank.lef
+bank-views: $(BANK_VIEW_FILES)
 
-$(BANK_SOURCE) $(BANK_ORFS_VARS):
-	@echo "$@ is missing: the bank level is built with 'make LEVEL=wfvbc_bank place'"
+$(BANK_VIEW_FILES):
+	@echo "$@ is missing: the bank's views are built with 'make LEVEL=wfvbc_bank views'"
 	@exit 1
 
-$(STAMPS)/bank_views.sha: $(BANK_SOURCE) $(BANK_ORFS_VARS) FORCE
-	$(call content_stamp,$(BANK_SOURCE) $(BANK_ORFS_VARS) $(BANK_SDC) flow/wfvbc/bank_views.tcl flow/common/open.tcl,$(BANK_CORNERS))
+$(BUILD)/1_synth.odb: $(BANK_VIEW_FILES)
 
-$(BANK_VIEWS)/wfvbc_bank.sdc: $(STAMPS)/bank_views.sha
-	@mkdir -p $(@D)
-	grep -v '^ *set_driving_cell' $(BANK_SDC) > $@
-
-$(BANK_VIEWS)/wfvbc_bank_%.lib: $(BANK_VIEWS)/wfvbc_bank.sdc
-	$(call logged,0_bank_view_$*,INPUT_DB=$(BANK_SOURCE) ORFS_VARS=$(BANK_ORFS_VARS) FLOW_DIR=flow VIEW_CORNER=$* VIEW_SDC=$< VIEW_DIR=$(BANK_VIEWS) $(RUN_OPENROAD) flow/wfvbc/bank_views.tcl)
-
-$(BANK_VIEWS)/wfvbc_bank.lef: $(BANK_VIEWS)/wfvbc_bank_ss.lib
-
-$(BUILD)/1_synth.odb: $(BANK_LIBS) $(BANK_VIEWS)/wfvbc_bank.lef
+# CLOCK TREE INPUT
+# The top's tree lands the banks' flops with its own, so it reads the routed
+# bank's insertion from the bank's final clock report.
+export BANK_CLOCK_REPORT := $(BANK_BUILD)/reports/6_final_clock.rpt
+STAGE_INPUTS_cts := $(BANK_CLOCK_REPORT)
 
 # PICTURE
 cells-picture: $(BUILD)/3_place_cells.png
@@ -63,5 +55,20 @@ $(BUILD)/3_place_cells.png: $(BUILD)/3_place.odb flow/wfvbc/picture.tcl
 # A global route of the placed top, for its overflow. Nothing is written back.
 congestion: $(BUILD)/3_place.odb
 	$(call logged,3_congestion,INPUT_DB=$< $(STAGE_ENV) $(RUN_OPENROAD) flow/wfvbc/congestion.tcl)
+
+# SCAN SHIFT WITH THE BANKS
+# The top's netlist is linked with the bank's, so that chains 0 to 23 are
+# shifted through the banks too. Either netlist can be pointed at an earlier
+# stage, written from its database, with the same chain files.
+SCAN_TOP_NETLIST ?= $(BUILD)/6_final.v
+SCAN_BANK_NETLIST ?= $(BANK_BUILD)/6_final.v
+SCAN_TOP_CHAINS ?= $(REPORTS)/scan_chains.txt
+SCAN_BANK_CHAINS ?= $(BANK_BUILD)/reports/scan_chains.txt
+SCAN_SHIFT_WORK ?= $(BUILD)/scan_shift
+
+.PHONY: scan-shift-top
+scan-shift-top: $(SCAN_TOP_NETLIST)
+	tests/scan/run_scan_shift.sh $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS) $(ORFS_VARS) $(SCAN_SHIFT_WORK) \
+	  $(SCAN_BANK_NETLIST) $(SCAN_BANK_CHAINS)
 
 endif

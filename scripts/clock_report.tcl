@@ -24,7 +24,7 @@ if {[info commands read_liberty] eq ""} {
     bank-spef build/signoff/wfvbc_bank/parasitics/CORNER.spef
     top-db build/wfvbc/6_final.odb
     bank-db build/wfvbc_bank/6_final.odb
-    bank-lib build/wfvbc/bank/wfvbc_bank_corner.lib
+    bank-lib build/wfvbc_bank/views/wfvbc_bank_corner.lib
     top-sdc constraints/wfvbc.func.sdc
     bank-sdc constraints/wfvbc_bank.func.sdc
     only *

@@ -68,9 +68,9 @@ output_ns = [0.0, 0.500]
 # PARTITIONS AND MEMORIES
 [[macro]]
 name = "wfvbc_bank"
-lef = "build/wfvbc/bank/wfvbc_bank.lef"
-gds = "build/wfvbc_bank/6_final.gds"
-lib = { slow = "build/wfvbc/bank/wfvbc_bank_ss.lib", typical = "build/wfvbc/bank/wfvbc_bank_tt.lib", fast = "build/wfvbc/bank/wfvbc_bank_ff.lib" }
+lef = "build/wfvbc_bank/views/wfvbc_bank.lef"
+gds = "build/wfvbc_bank/views/wfvbc_bank.gds"
+lib = { slow = "build/wfvbc_bank/views/wfvbc_bank_ss.lib", typical = "build/wfvbc_bank/views/wfvbc_bank_tt.lib", fast = "build/wfvbc_bank/views/wfvbc_bank_ff.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"

@@ -1,11 +1,16 @@
 # The slow and fast corners in one session. The SRAMs have only a typical
-# view, which serves both.
+# view, which serves both. A level whose macros have a view a corner names
+# the fast ones in ADDITIONAL_LIBS_FF.
 proc read_corner_libraries {{corners {ss ff}}} {
   source $::env(PLATFORM_TCL)
   define_corners {*}$corners
   foreach corner $corners {
     set files [expr {$corner eq "ss" ? $::env(WC_NLDM_LIB_FILES) : $::env(BC_NLDM_LIB_FILES)}]
-    foreach lib [concat $files $::env(ADDITIONAL_LIBS)] {
+    set macros $::env(ADDITIONAL_LIBS)
+    if {$corner eq "ff" && [info exists ::env(ADDITIONAL_LIBS_FF)]} {
+      set macros $::env(ADDITIONAL_LIBS_FF)
+    }
+    foreach lib [concat $files $macros] {
       read_liberty -corner $corner $lib
     }
   }

@@ -18,11 +18,11 @@ set_wire_rc -clock -layer M5
 set tree_buffers {BUFx12_ASAP7_75t_SL}
 set root_buffer BUFx12_ASAP7_75t_SL
 set port_buffer BUFx2_ASAP7_75t_L
-set sram_reach 60.0                    ;# um, tree drivers tried for an SRAM clock pin
+set sram_reach 100.0                   ;# um, tree drivers tried for an SRAM clock pin
 set wire_delay 0.5                     ;# ps/um, from the SRAM buffer to the clock pin
 set sram_buffer BUFx12_ASAP7_75t_SL
 set sram_buffer_delay 30.0             ;# ps, first guess for the ranking
-set sram_trials 8
+set sram_trials 16
 set sram_tolerance 3.0                 ;# ps
 set sram_offset 0.0                    ;# ps, SRAM clock arrival against the flops' mean
 

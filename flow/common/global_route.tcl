@@ -23,22 +23,26 @@ unset_dont_use [get_lib_cells */SDFH*]
 # detailed router (DRT-0255). Moved 28 nm at this stage, the column was
 # reached, but the route stalled at about 5,100 violations, most of them M4
 # rect-only and V4 and M5 shorts, where the grid's vias land on the moved
-# SRAMs. The stage therefore stops until the floorplan places the column.
+# SRAMs. The floorplan now places the column on track, and this check stays
+# to stop the stage should that ever break. Levels without SRAMs skip it.
 set block [ord::get_db_block]
 proc track_offset {x layer} {
   set tech [[ord::get_db_block] getTech]
   lassign [[[ord::get_db_block] findTrackGrid [$tech findLayer $layer]] getGridPatternX 0] origin count step
   return [expr {($x - $origin) % $step}]
 }
+proc is_sram {inst} {
+  return [string match fakeram* [[$inst getMaster] getName]]
+}
 set reference ""
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "MY"} {
+  if {[is_sram $inst] && [$inst getOrient] eq "MY"} {
     set reference [[[$inst findITerm clk] getBBox] xMin]
     break
   }
 }
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || [$inst getOrient] ne "R0"} {
+  if {![is_sram $inst] || [$inst getOrient] ne "R0"} {
     continue
   }
   set edge [[[$inst findITerm clk] getBBox] xMin]

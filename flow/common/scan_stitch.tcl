@@ -94,11 +94,6 @@ foreach inst [$block getInsts] {
   dict lappend domains $port $inst
   lappend flops $inst
 }
-if {[dict size $domains] != 1} {
-  error "chains per clock domain are not planned here: [dict keys $domains]"
-}
-set clock [lindex [dict keys $domains] 0]
-
 set ties {}
 foreach inst $flops {
   set net [[$inst findITerm SI] getNet]
@@ -113,19 +108,79 @@ foreach inst $flops {
 }
 
 # CHAIN PORTS
-set chains 0
-while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
-  if {[$block findBTerm "scan_out\[$chains\]"] eq "NULL"} {
-    error "scan_in\[$chains\] has no scan_out\[$chains\]"
+# A chain is stitched at this level when the RTL drives its scan_out low.
+# The others pass through a partition, which has its own chains.
+proc constant_driven {net} {
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match TIELO* $master]} {
+      return 1
+    }
+    if {![string match BUF* $master]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
   }
-  incr chains
+  return 0
 }
-if {$chains == 0} {
-  error "no scan_in ports"
+
+set free_chains {}
+set port_count 0
+while {[$block findBTerm "scan_in\[$port_count\]"] ne "NULL"} {
+  set scan_out [$block findBTerm "scan_out\[$port_count\]"]
+  if {$scan_out eq "NULL"} {
+    error "scan_in\[$port_count\] has no scan_out\[$port_count\]"
+  }
+  if {[constant_driven [$scan_out getNet]]} {
+    lappend free_chains $port_count
+  }
+  incr port_count
 }
-set length [expr {int(ceil([llength $flops] / double($chains)))}]
-if {$length > $max_chain} {
-  error "[llength $flops] flops need chains of $length, over $max_chain"
+if {[llength $free_chains] == 0} {
+  error "no scan_out port is driven low, so no chain is left to stitch here"
+}
+
+# CHAINS BY CLOCK
+# SCAN_CHAIN_CLOCKS gives each clock port its chains, as 'first-last:clock'
+# or 'chain:clock' entries. With one clock and no plan, it takes every chain.
+set chains_of {}
+if {[info exists ::env(SCAN_CHAIN_CLOCKS)] && $::env(SCAN_CHAIN_CLOCKS) ne ""} {
+  foreach entry $::env(SCAN_CHAIN_CLOCKS) {
+    if {![regexp {^(\d+)(?:-(\d+))?:(\S+)$} $entry -> first last clock_name]} {
+      error "SCAN_CHAIN_CLOCKS entry '$entry' is not first-last:clock"
+    }
+    if {$last eq ""} {
+      set last $first
+    }
+    for {set chain $first} {$chain <= $last} {incr chain} {
+      if {$chain ni $free_chains} {
+        error "chain $chain is planned for $clock_name but its scan_out is not free at this level"
+      }
+      dict lappend chains_of $clock_name $chain
+    }
+  }
+} elseif {[dict size $domains] == 1} {
+  dict set chains_of [lindex [dict keys $domains] 0] $free_chains
+} else {
+  error "flops on clocks [dict keys $domains] need SCAN_CHAIN_CLOCKS"
+}
+dict for {clock members} $domains {
+  if {![dict exists $chains_of $clock]} {
+    error "[llength $members] flops on $clock have no chain"
+  }
+}
+dict for {clock chain_list} $chains_of {
+  if {![dict exists $domains $clock]} {
+    error "chains $chain_list are planned for $clock, which clocks no scan flop"
+  }
+  set length [expr {int(ceil([llength [dict get $domains $clock]] / double([llength $chain_list])))}]
+  if {$length > $max_chain} {
+    error "[llength [dict get $domains $clock]] flops on $clock need chains of $length, over $max_chain"
+  }
 }
 
 # SYNCHRONIZER FIRST STAGES
@@ -166,49 +221,64 @@ dict for {name inst} $first_stages {
 }
 
 # ORDER BY PLACEMENT
-# Flops are split by height into one band a chain. Each band is walked as a
-# serpentine of an even number of lanes, starting and ending at the east
-# edge, where the scan ports are.
-set ordered {}
-foreach inst $flops {
-  if {![dict exists $first_stages [$inst getName]]} {
-    lassign [centre $inst] x y
-    lappend ordered [list $x $y $inst]
-  }
-}
-set ordered [lsort -integer -index 1 $ordered]
-set movable_length [expr {int(ceil([llength $ordered] / double($chains)))}]
-
-set chain_members {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set band [lrange $ordered [expr {$chain * $movable_length}] [expr {($chain + 1) * $movable_length - 1}]]
-  set bottom [lindex $band 0 1]
-  set top [lindex $band end 1]
-  set lanes [expr {max(2, 2 * int(round(($top - $bottom) / double($dbu) / (2 * $lane_height))))}]
-  set lane_step [expr {max(1.0, double($top - $bottom + 1) / $lanes)}]
-  set by_lane {}
-  for {set lane 0} {$lane < $lanes} {incr lane} {
-    dict set by_lane $lane {}
-  }
-  foreach entry $band {
-    set lane [expr {min($lanes - 1, int(([lindex $entry 1] - $bottom) / $lane_step))}]
-    dict lappend by_lane $lane $entry
-  }
-  set members {}
-  for {set lane 0} {$lane < $lanes} {incr lane} {
-    set order [expr {$lane % 2 == 0 ? "-decreasing" : "-increasing"}]
-    foreach entry [lsort -integer $order -index 0 [dict get $by_lane $lane]] {
-      set inst [lindex $entry 2]
-      if {[dict exists $followed_by [$inst getName]]} {
-        lappend members [dict get $followed_by [$inst getName]]
-      }
-      lappend members $inst
+# Each clock's flops are split by height into one band a chain. Each band is
+# walked as a serpentine of an even number of lanes, starting and ending at
+# the east edge.
+proc order_chains {flops chains} {
+  global dbu lane_height max_chain first_stages followed_by
+  set ordered {}
+  foreach inst $flops {
+    if {![dict exists $first_stages [$inst getName]]} {
+      lassign [centre $inst] x y
+      lappend ordered [list $x $y $inst]
     }
   }
-  if {[llength $members] > $max_chain} {
-    error "chain $chain has [llength $members] flops, over $max_chain"
+  set ordered [lsort -integer -index 1 $ordered]
+  set movable_length [expr {int(ceil([llength $ordered] / double($chains)))}]
+
+  set chain_members {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set band [lrange $ordered [expr {$chain * $movable_length}] [expr {($chain + 1) * $movable_length - 1}]]
+    set bottom [lindex $band 0 1]
+    set top [lindex $band end 1]
+    set lanes [expr {max(2, 2 * int(round(($top - $bottom) / double($dbu) / (2 * $lane_height))))}]
+    set lane_step [expr {max(1.0, double($top - $bottom + 1) / $lanes)}]
+    set by_lane {}
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+      dict set by_lane $lane {}
+    }
+    foreach entry $band {
+      set lane [expr {min($lanes - 1, int(([lindex $entry 1] - $bottom) / $lane_step))}]
+      dict lappend by_lane $lane $entry
+    }
+    set members {}
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+      set order [expr {$lane % 2 == 0 ? "-decreasing" : "-increasing"}]
+      foreach entry [lsort -integer $order -index 0 [dict get $by_lane $lane]] {
+        set inst [lindex $entry 2]
+        if {[dict exists $followed_by [$inst getName]]} {
+          lappend members [dict get $followed_by [$inst getName]]
+        }
+        lappend members $inst
+      }
+    }
+    if {[llength $members] > $max_chain} {
+      error "chain $chain has [llength $members] flops, over $max_chain"
+    }
+    lappend chain_members $members
   }
-  lappend chain_members $members
+  return $chain_members
+}
+
+set chain_ports {}
+set chain_clocks {}
+set chain_members {}
+dict for {clock chain_list} $chains_of {
+  foreach port $chain_list members [order_chains [dict get $domains $clock] [llength $chain_list]] {
+    lappend chain_ports $port
+    lappend chain_clocks $clock
+    lappend chain_members $members
+  }
 }
 set stitched 0
 foreach members $chain_members {
@@ -225,8 +295,7 @@ foreach {tie net} $ties {
 }
 
 # STITCH
-set chain 0
-foreach members $chain_members {
+foreach chain $chain_ports clock $chain_clocks members $chain_members {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set previous [$scan_in getNet]
   if {$previous eq "NULL"} {
@@ -257,19 +326,16 @@ foreach members $chain_members {
   set last [lindex $members end]
   puts [format "scan chain %d: %d flops on %s, %s to %s" $chain [llength $members] $clock \
     [$first getName] [$last getName]]
-  incr chain
 }
 
 # CHAIN FILE
 # One line a flop, in shift order, read by the shift simulation.
 file mkdir $::env(REPORT_DIR)
 set out [open $::env(REPORT_DIR)/scan_chains.txt w]
-set chain 0
-foreach members $chain_members {
+foreach chain $chain_ports members $chain_members {
   foreach inst $members {
     puts $out "$chain [$inst getName]"
   }
-  incr chain
 }
 close $out
 

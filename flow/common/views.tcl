@@ -1,21 +1,52 @@
 source $::env(FLOW_DIR)/common/open.tcl
-source $::env(FLOW_DIR)/common/constraints.tcl
-source $::env(FLOW_DIR)/common/corners.tcl
+
+# One corner a session. With several loaded, every view would get the slow
+# corner's clock-to-output, which hides hold at the top.
+set corner $::env(VIEW_CORNER)
+set lib_lists {ss WC_NLDM_LIB_FILES tt TC_NLDM_LIB_FILES ff BC_NLDM_LIB_FILES}
+if {![dict exists $lib_lists $corner]} {
+  error "unknown corner $corner"
+}
+set macro_libs $::env(ADDITIONAL_LIBS)
+set corner_macro_libs ADDITIONAL_LIBS_[string toupper $corner]
+if {[info exists ::env($corner_macro_libs)]} {
+  set macro_libs $::env($corner_macro_libs)
+}
+source $::env(PLATFORM_TCL)
+foreach lib [concat $::env([dict get $lib_lists $corner]) $macro_libs] {
+  read_liberty $lib
+}
 open_stage_db
-set corner $::env(CORNER)
-read_corner_libraries $corner
-read_spef -corner $corner $::env(SPEF)
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-file mkdir $::env(VIEWS)
 set name [[ord::get_db_block] getName]
 
-# TIMING MODEL
-# The top adds its own tree's latency, so the port's source latency is zero.
-set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${name}_$corner -cell_name $name $::env(VIEWS)/${name}_$corner.lib
+# The SDC is the level's own without set_driving_cell, since
+# write_timing_model would count the clock driver into every arc. A routed
+# level brings its tree and its extracted parasitics. A placed one has an
+# ideal clock and estimated wires.
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEW_SDC)
+  read_spef $::env(VIEW_SPEF)
+} else {
+  read_sdc $::env(VIEW_SDC)
+  source $::env(SET_RC_TCL)
+  set placed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
+      set placed 1
+      break
+    }
+  }
+  if {$placed} {
+    estimate_parasitics -placement
+  }
+}
 
-# ABSTRACT
+# The model carries no source latency, as in the flow's own abstracts.
+set_clock_latency -source 0 [all_clocks]
+
+file mkdir $::env(VIEW_DIR)
+write_timing_model -library_name ${name}_$corner $::env(VIEW_DIR)/${name}_$corner.lib
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/$name.lef
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
 }

@@ -88,9 +88,34 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # MACRO COLUMNS
 # West column in MY so that its pins face east, east column in R0 so that its
 # pins face west. Both face the channel that holds the tag compare and walker.
+#
+# A fakeram pin is a 24 nm square on M4 at the macro's edge, with M1 to M4
+# obstructed behind it, so the detailed router reaches it only from the M3
+# and M5 tracks that cross it. place_macro -exact keeps the location given,
+# so the east column is pushed east until its pins sit at the same offsets
+# to both grids as the west column's pins (a multiple of 144 nm, the least
+# common multiple of the M3 and M5 pitches, between them). 20 nm off, 13
+# east pins had no access point (DRT-0255).
 set macro_width [expr {[[[lindex $pools 0] getMaster] getWidth] / double($dbu)}]
+set pin_width 0.024
 set west_x $core_margin_x
 set east_x [expr {$core_margin_x + [snap_up [expr {$macro_width + $channel_width}] $site_width]}]
+set tech [$block getTech]
+set m3_pitch [lindex [[$block findTrackGrid [$tech findLayer M3]] getGridPatternX 0] 2]
+set m5_pitch [lindex [[$block findTrackGrid [$tech findLayer M5]] getGridPatternX 0] 2]
+proc gcd {a b} {
+  while {$b != 0} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+set track_period [expr {$m3_pitch * $m5_pitch / [gcd $m3_pitch $m5_pitch]}]
+set west_pin_dbu [expr {round(($west_x + $macro_width - $pin_width) * $dbu)}]
+set east_dbu [expr {round($east_x * $dbu)}]
+set east_dbu [expr {$west_pin_dbu + int(ceil(($east_dbu - $west_pin_dbu) / double($track_period))) * $track_period}]
+set east_x [expr {$east_dbu / double($dbu)}]
+puts [format "macro columns: west at %.3f um, east at %.3f um, pins %d nm apart on a %d nm period" \
+  $west_x $east_x [expr {$east_dbu - $west_pin_dbu}] $track_period]
 foreach {column x orientation} [list $west_column $west_x MY $east_column $east_x R0] {
   set y $core_margin_y
   foreach inst $column {
