@@ -425,6 +425,7 @@ The bank is about 100 um wide and 136 um tall. We draw it as placed on the left 
 
 * Two facing columns of SRAMs stand on the west side. The west column (pool 0, pool 1, tag 0, tag 1, from the bottom) sits at the west edge in MY with its pins facing east. The east column (pool 2, pool 3, tag 2, tag 3) stands about 30 um further east in R0 with its pins facing west. Pools are at the bottom and tags at the top.
 * A column is 2 x 42.0 + 2 x 21.6 = 127.2 um of SRAM, plus three gaps of about 2 um, 133.2 um in all. That leaves about 1.4 um at each end of the 136 um height.
+* A fakeram pin is a 24 nm square on M4 at the macro's edge, and the router can reach it only along M4. M4 is rect-only, so each SRAM is placed at a height that puts its pin centres on the M4 tracks, rather than on a row boundary. The east column stands a multiple of 144 nm (the least common multiple of the M3 and M5 pitches) from the west column's pin edge, so that both columns meet the vertical tracks alike. The M5 straps are offset to stay at least 1 um clear of both pin columns.
 * The 30 um channel between the columns holds the tag compare and the chain walker. The four pools fill the lowest 86 um. A walker at mid-height in the channel is at most 43 um along and 15 um across from any pool pin, about 45 um in a straight line.
 * The east region, from about 63 um to the east edge (37 um wide), holds the input register and FIFO, the pool queue, the tracker, the bitmap and the response register.
 * The ports are on the east edge with ``clk`` at mid-height. Their 201 pins need about 26 um of the 136 um edge on M6 at two tracks (128 nm).

@@ -148,12 +148,13 @@ COMMON_TCL := flow/common/open.tcl flow/common/constraints.tcl flow/common/corne
 SDC_SHIFT := constraints/$(LEVEL).shift.sdc
 VIEWS := $(BUILD)/views
 
-.PHONY: cts cts-repair grt route antenna fill final gds views scan-shift
+.PHONY: cts cts-repair grt route antenna eco fill final gds views scan-shift
 cts: $(BUILD)/4_1_cts.odb
 cts-repair: $(BUILD)/4_2_cts_repair.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 antenna: $(BUILD)/5_3_antenna.odb
+eco: $(BUILD)/5_3_eco.odb
 fill: $(BUILD)/5_4_fill.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.png
 gds: $(BUILD)/6_final.gds
@@ -176,6 +177,7 @@ $(eval $(call stage_rule,cts,$(BUILD)/3_place.odb,$(BUILD)/4_1_cts.odb))
 $(eval $(call stage_rule,cts_repair,$(BUILD)/4_1_cts.odb,$(BUILD)/4_2_cts_repair.odb))
 
 # GLOBAL ROUTE
+STAGE_INPUTS_global_route := flow/common/clock_steps.tcl
 $(eval $(call stage_rule,global_route,$(BUILD)/4_2_cts_repair.odb,$(BUILD)/5_1_grt.odb))
 
 # DETAILED ROUTE
@@ -184,8 +186,14 @@ $(eval $(call stage_rule,detail_route,$(BUILD)/5_1_grt.odb,$(BUILD)/5_2_route.od
 # ANTENNA
 $(eval $(call stage_rule,antenna,$(BUILD)/5_2_route.odb,$(BUILD)/5_3_antenna.odb))
 
+# ECO
+# Setup repair on extracted parasitics by threshold-voltage swaps, which
+# leave the wires as they are. A database that meets timing passes through
+# unchanged.
+$(eval $(call stage_rule,eco,$(BUILD)/5_3_antenna.odb,$(BUILD)/5_3_eco.odb))
+
 # FILL
-$(eval $(call stage_rule,fill,$(BUILD)/5_3_antenna.odb,$(BUILD)/5_4_fill.odb))
+$(eval $(call stage_rule,fill,$(BUILD)/5_3_eco.odb,$(BUILD)/5_4_fill.odb))
 
 # FINAL
 # The database, DEF and netlist are written ahead of extraction, and the

@@ -43,7 +43,7 @@ $(BUILD)/1_synth.odb: $(BANK_VIEW_FILES)
 # The top's tree lands the banks' flops with its own, so it reads the routed
 # bank's insertion from the bank's final clock report.
 export BANK_CLOCK_REPORT := $(BANK_BUILD)/reports/6_final_clock.rpt
-STAGE_INPUTS_cts := $(BANK_CLOCK_REPORT)
+STAGE_INPUTS_cts := $(BANK_CLOCK_REPORT) flow/common/clock_steps.tcl
 
 # PICTURE
 cells-picture: $(BUILD)/3_place_cells.png

@@ -20,7 +20,7 @@ set block [ord::get_db_block]
 set site_area 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  set site_area [expr {$site_area + double([$box getDX]) * [$box getDY]}]
+  set site_area [expr {$site_area + double([$box dx]) * [$box dy]}]
 }
 set cell_area 0
 foreach inst [$block getInsts] {

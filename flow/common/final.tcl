@@ -61,7 +61,9 @@ utl::redirectFileEnd
 # so the gated flops' scan inputs go untimed here and check_setup is not
 # clean. This report covers the free flops only. Sign-off times all of them.
 read_sdc $::env(SDC_SHIFT)
-puts "shift mode" >> $timing
+set out [open $timing a]
+puts $out "shift mode"
+close $out
 report_corner_slacks $timing {ss ff}
 
 # AREA AND CELLS

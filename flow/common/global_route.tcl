@@ -64,10 +64,63 @@ set timing $reports/5_1_grt_timing.rpt
 file delete $timing
 report_corner_slacks $timing {ss ff}
 
+# SRAM CLOCK BALANCE
+# The SRAM clock taps were picked on placement estimates, which overstate
+# the long wires to the SRAMs. On global-route parasitics two SRAMs came 34
+# and 49 ps before the flops, and the routed bank read the same. Each early
+# SRAM gets delay buffers at its clock pin until it lands nearest the flops'
+# mean.
+source $::env(FLOW_DIR)/common/clock_steps.tcl
+set delay_buffer BUFx4_ASAP7_75t_L
+set step_parasitics global_routing
+set sram_tolerance 4.0                 ;# ps
+global_route -start_incremental
+
+set flop_arrivals {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    lappend flop_arrivals [clock_arrival [sta::find_pin [$inst getName]/CLK] ss]
+  }
+}
+set balance_report $reports/5_1_sram_clock.rpt
+set out [open $balance_report w]
+if {[llength $flop_arrivals] > 0} {
+  set flop_mean [lindex [summary $flop_arrivals] 1]
+  puts $out [format "flop mean %.1f ps, late derated at SS on global-route parasitics" $flop_mean]
+  set index 0
+  foreach inst [$block getInsts] {
+    if {![is_sram $inst]} {
+      continue
+    }
+    set pin [$inst findITerm clk]
+    set pin_name [$inst getName]/clk
+    set start [clock_arrival [sta::find_pin $pin_name] ss]
+    set steps 0
+    while {$steps < 12} {
+      set before [clock_arrival [sta::find_pin $pin_name] ss]
+      if {$before > $flop_mean - $sram_tolerance} {
+        break
+      }
+      set added [add_step [list $pin] sram_$index]
+      incr steps
+      set after [clock_arrival [sta::find_pin $pin_name] ss]
+      if {$after > $flop_mean && ($after - $flop_mean) > ($flop_mean - $before)} {
+        remove_step $added
+        incr steps -1
+        break
+      }
+    }
+    set end [clock_arrival [sta::find_pin $pin_name] ss]
+    puts $out [format "%-40s %8.1f -> %8.1f  offset %+6.1f  %d steps" [$inst getName] $start $end \
+      [expr {$end - $flop_mean}] $steps]
+    incr index
+  }
+}
+close $out
+
 # REPAIR ON ROUTED PARASITICS
 # Cells that repair adds or moves are routed again incrementally. The scan
 # enable is free during hold repair, as after the tree.
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 unset_case_analysis [get_ports scan_en]

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/constraints.tcl
 source $::env(FLOW_DIR)/common/corners.tcl
+source $::env(FLOW_DIR)/common/clock_steps.tcl
 open_stage_db
 read_corner_libraries ss
 read_constraints $::env(SDC_FILE)
@@ -16,6 +17,7 @@ set_wire_rc -clock -layer M5
 set tree_buffers {BUFx12_ASAP7_75t_SL}
 set root_buffer BUFx12_ASAP7_75t_SL
 set delay_buffer BUFx4_ASAP7_75t_L      ;# one step of a balancing chain
+set step_parasitics placement
 set tolerance 6.0                       ;# ps, flat bank flop mean against the top's flop mean
 set max_steps 40                        ;# delay buffers on any one branch
 
@@ -116,15 +118,6 @@ estimate_parasitics -placement
 
 # CLOCK DOMAINS
 # Port that clocks a pin, through buffers, inverters and clock gates.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 proc clock_port {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 256 && $net ne "NULL"} {incr depth} {
@@ -208,36 +201,79 @@ proc register_root {} {
   return $::root_loads
 }
 
-proc add_step {load_pins label} {
-  set first [lindex $load_pins 0]
-  set net [$first getNet]
-  set box [$first getBBox]
-  set names [lmap iterm $load_pins {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-  set name [format "clk_balance_%s_%d" $label [incr ::balance_steps($label)]]
-  insert_buffer -buffer_cell $::delay_buffer -net [$net getName] -load_pins $names \
-    -location [list [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}]] \
-    -buffer_name $name -net_name ${name}_net
-  estimate_parasitics -placement
-  return [[driver_of [$first getNet]] getInst]
+# SUBTREES
+# The builder leaves the clock gates and the free flops on two subtrees from
+# the port, and the free flops came about 50 ps after the gated ones. The
+# earlier subtree gets delay buffers at its root until their flop means meet.
+proc subtree_root {iterm} {
+  # The load on the port's net that a clock pin descends from.
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 256} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set cell [$driver getInst]
+    set input NULL
+    foreach pin {CLK A} {
+      if {[$cell findITerm $pin] ne "NULL"} {
+        set input [$cell findITerm $pin]
+        break
+      }
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    if {[$input getNet] eq $::port_net} {
+      return $input
+    }
+    set net [$input getNet]
+  }
+  return ""
 }
 
-proc remove_step {inst} {
-  # Takes the last buffer of a chain out again.
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  set loads {}
-  foreach iterm [$output getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend loads $iterm
+set subtree_of {}
+foreach inst $clk_flops {
+  dict lappend subtree_of [subtree_root [$inst findITerm CLK]] $inst
+}
+
+proc subtree_means {} {
+  set means {}
+  dict for {root members} $::subtree_of {
+    set arrivals [lmap inst $members {clock_arrival [sta::find_pin [$inst getName]/CLK] ss}]
+    dict set means $root [lindex [summary $arrivals] 1]
+  }
+  return $means
+}
+
+set means [subtree_means]
+dict for {root mean} $means {
+  puts [format "cts: subtree under %s: %d flops, mean %.1f ps" [[$root getInst] getName] \
+    [llength [dict get $subtree_of $root]] $mean]
+}
+if {[dict size $means] == 2} {
+  lassign [dict keys $means] first second
+  if {[dict get $means $first] > [dict get $means $second]} {
+    lassign [list $second $first] first second
+  }
+  for {set step 0} {$step < $max_steps} {incr step} {
+    set early [dict get $means $first]
+    set late [dict get $means $second]
+    if {$early > $late - $tolerance} {
+      break
+    }
+    set added [add_step [list $first] subtree]
+    set means [subtree_means]
+    set after [dict get $means $first]
+    if {$after > $late && ($after - $late) > ($late - $early)} {
+      remove_step $added
+      set means [subtree_means]
+      break
     }
   }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $input
+  dict for {root mean} $means {
+    puts [format "cts: subtree under %s: flop mean %.1f ps after balancing" [[$root getInst] getName] $mean]
   }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-  estimate_parasitics -placement
 }
 
 # The register chain goes in first, since its first buffer takes the tree's

@@ -61,17 +61,63 @@ foreach inst [$block getInsts] {
   }
 }
 
-# CORE SIZE
-# Each macro sits on a row boundary, so the column height follows the rows.
-# The width gives the target utilization over the whole core, macros included.
-set column_top 0.0
-foreach inst $west_column {
-  set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-  if {$column_top > 0} {
-    set column_top [snap_up [expr {$column_top + $macro_gap}] $row_height]
-  }
-  set column_top [expr {$column_top + $height}]
+# MACRO HEIGHTS
+# M4 is rect-only, so a wire that ends on a fakeram pin must match the pin's
+# 24 nm height exactly. Each macro is therefore placed at a height that puts
+# its pin centres on the platform's M4 tracks, and is not held to a row
+# boundary. With the macros on rows, the union of wire and pin was an L at
+# every SRAM pin (1,524 rect-only markers in the first routing pass).
+set tracks [open $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl]
+set track_text [read $tracks]
+close $tracks
+if {![regexp -line {^make_tracks M4 .*-y_offset (\S+) -y_pitch (\S+)} $track_text -> m4_offset m4_pitch]} {
+  error "no M4 track line in make_tracks.tcl"
 }
+set m4_offset [expr {round($m4_offset * $dbu)}]
+set m4_pitch [expr {round($m4_pitch * $dbu)}]
+
+proc pin_centre {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M4"} {
+          return [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+    }
+  }
+  error "[$master getName] has no M4 signal pin"
+}
+
+proc on_m4_track {y master} {
+  global dbu m4_offset m4_pitch
+  set y [expr {round($y * $dbu)}]
+  set miss [expr {($y + [pin_centre $master] - $m4_offset) % $m4_pitch}]
+  if {$miss != 0} {
+    set y [expr {$y + $m4_pitch - $miss}]
+  }
+  return [expr {$y / double($dbu)}]
+}
+
+proc column_heights {column} {
+  global dbu core_margin_y macro_gap
+  set heights {}
+  set y $core_margin_y
+  foreach inst $column {
+    set y [on_m4_track $y [$inst getMaster]]
+    lappend heights $y
+    set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu) + $macro_gap}]
+  }
+  return $heights
+}
+
+# CORE SIZE
+# The width gives the target utilization over the whole core, macros included.
+set last [lindex $west_column end]
+set column_top [expr {[lindex [column_heights $west_column] end] + [[$last getMaster] getHeight] / double($dbu) - $core_margin_y}]
 set core_height [snap_up $column_top $row_height]
 set core_width [snap_up [expr {($cell_area + $macro_area) / ($target_utilization * $core_height)}] $site_width]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
@@ -117,12 +163,23 @@ set east_x [expr {$east_dbu / double($dbu)}]
 puts [format "macro columns: west at %.3f um, east at %.3f um, pins %d nm apart on a %d nm period" \
   $west_x $east_x [expr {$east_dbu - $west_pin_dbu}] $track_period]
 foreach {column x orientation} [list $west_column $west_x MY $east_column $east_x R0] {
-  set y $core_margin_y
-  foreach inst $column {
+  foreach inst $column y [column_heights $column] {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
-    set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-    set y [expr {$core_margin_y + [snap_up [expr {$y - $core_margin_y + $height + $macro_gap}] $row_height]}]
+  }
+}
+
+# Every M4 pin of every macro must now sit on an M4 track.
+lassign [[$block findTrackGrid [$tech findLayer M4]] getGridPatternY 0] grid_origin grid_count grid_step
+foreach inst [concat $west_column $east_column] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {(([$box yMin] + [$box yMax]) / 2 - $grid_origin) % $grid_step != 0} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is off the M4 tracks"
+    }
   }
 }
 

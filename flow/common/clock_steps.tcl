@@ -1,0 +1,46 @@
+# Delay steps on clock nets, one buffer at a time. A level sets
+# ::delay_buffer and ::step_parasitics (placement or global_routing).
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Puts one buffer between the load pins and their net, beside the first of
+# them, and returns it.
+proc add_step {load_pins label} {
+  set dbu [[[ord::get_db_block] getTech] getDbUnitsPerMicron]
+  set first [lindex $load_pins 0]
+  set net [$first getNet]
+  set box [$first getBBox]
+  set names [lmap iterm $load_pins {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+  set name [format "clk_balance_%s_%d" $label [incr ::balance_steps($label)]]
+  insert_buffer -buffer_cell $::delay_buffer -net [$net getName] -load_pins $names \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+    -buffer_name $name -net_name ${name}_net
+  estimate_parasitics -$::step_parasitics
+  return [[driver_of [$first getNet]] getInst]
+}
+
+# Takes a step out again, its loads back on its input net.
+proc remove_step {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  estimate_parasitics -$::step_parasitics
+}
