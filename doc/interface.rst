@@ -434,7 +434,7 @@ The two resets are independent. Either can be asserted alone or together with th
 Main reset
 ~~~~~~~~~~
 
-A request transferred in the two cycles after ``rst_n`` falls is discarded with the rest. Once the synchronized reset acts, ``req_ready`` and ``resp_valid`` are low. After ``rst_n`` rises, each bank clears its 128 tag sets, which takes 128 cycles, and ``req_ready`` rises when all four banks are done, at most 140 cycles after ``rst_n`` rises. The first request is accepted in that cycle. The pass-through bus is not reset.
+Until the first main reset has acted, the outputs hold whatever the flops powered up with, and ``resp_valid`` can be high. A request transferred in the two cycles after ``rst_n`` falls is discarded with the rest. Once the synchronized reset acts, ``req_ready`` and ``resp_valid`` are low. After ``rst_n`` rises, each bank clears its 128 tag sets, which takes 128 cycles, and ``req_ready`` rises when all four banks are done, at most 140 cycles after ``rst_n`` rises. The first request is accepted in that cycle. The pass-through bus is not reset.
 
 While the main domain is in reset, the ring node still answers every access, with status ERROR. An access that the main domain had already answered before the reset keeps its answer.
 

@@ -530,6 +530,11 @@ Placement adds tap cells, buffers, the clock tree and hold buffers to the synthe
 
 The allocator alone takes about 9,600 cells, so the unit count of 14,000 a bank was low. With the top at about 16,000 cells at 12, the block places at about 100,000 cells before the clock tree and hold buffers, against 113,000 at 8 (about 87,000). ``IN_FLIGHT`` is therefore 12. The planned sizes become about 23,000 placed cells a bank and 16,000 in the top, with the hold buffers and the clock tree still to come.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 717a741, the last change to ``rtl/`` (``IN_FLIGHT`` set to 12). The first routed runs of both levels (bank_004, top_002) called for no RTL change, and the bench covers 99.8% of lines and 98.5% of branches, which CI checks against the 90% limit. From here on, an RTL change needs a reason from a report, a review finding or a failing test, and its commit names it.
+
 Protocol model check
 --------------------
 

@@ -190,6 +190,7 @@ $(eval $(call stage_rule,antenna,$(BUILD)/5_2_route.odb,$(BUILD)/5_3_antenna.odb
 # Setup repair on extracted parasitics by threshold-voltage swaps, which
 # leave the wires as they are. A database that meets timing passes through
 # unchanged.
+STAGE_INPUTS_eco := flow/common/eco_apply.tcl
 $(eval $(call stage_rule,eco,$(BUILD)/5_3_antenna.odb,$(BUILD)/5_3_eco.odb))
 
 # FILL
@@ -211,13 +212,15 @@ $(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/common/picture.tcl
 # Cells stay instances. The SRAMs have no layout and stay empty.
 KLAYOUT_TECH := $(BUILD)/klayout.lyt
 
-$(KLAYOUT_TECH): $(BUILD)/6_final.def
+$(KLAYOUT_TECH): $(BUILD)/6_final.def $(BUILD)/6_final.odb
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  --output $@ --reference-dir $(BUILD) \
 	  --lef-files $$(for name in TECH_LEF SC_LEF ADDITIONAL_LEFS; do \
 	    sed -n "s/^set env($$name) \"\(.*\)\"$$/\1/p" $(ORFS_VARS); done | sed 's|\$$::env(FLOW_HOME)|$(FLOW_HOME)|g')
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.def $(KLAYOUT_TECH)
+# make keeps the old dates of files that a rule without a recipe makes, so
+# whatever the final stage writes also depends on its database.
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def $(BUILD)/6_final.odb $(KLAYOUT_TECH)
 	$(call logged,6_gds,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(BUILD)/6_final.def \
 	  -rd in_files="$$(sed -n 's/^set env(GDS_FILES) "\(.*\)"$$/\1/p' $(ORFS_VARS) | sed 's|\$$::env(FLOW_HOME)|$(FLOW_HOME)|g')" \
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
@@ -252,11 +255,11 @@ $(VIEWS)/$(LEVEL)_%.lib: $(VIEWS)/$(LEVEL).timing.sdc
 
 $(VIEWS)/$(LEVEL).lef: $(VIEWS)/$(LEVEL)_ss.lib
 
-$(VIEWS)/$(LEVEL).v: $(BUILD)/6_final.v
+$(VIEWS)/$(LEVEL).v: $(BUILD)/6_final.v $(BUILD)/6_final.odb
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/$(LEVEL).spef: $(BUILD)/6_final.spef
+$(VIEWS)/$(LEVEL).spef: $(BUILD)/6_final.spef $(BUILD)/6_final.odb
 	@mkdir -p $(@D)
 	cp $< $@
 

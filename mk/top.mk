@@ -39,6 +39,16 @@ $(BANK_VIEW_FILES):
 
 $(BUILD)/1_synth.odb: $(BANK_VIEW_FILES)
 
+# HOLD REPAIR
+# The top's input ports are timed from the flops' mean clock arrival, early
+# derated, and about 900 of them need 70 to 115 ps of hold delay. They need
+# more hold buffers than the tool allows by default, and the HB delay cells.
+# At the bank's 10 ps margin they still took 10.1% of the cell area, so the
+# top repairs to 3 ps.
+export HOLD_BUFFER_PERCENT := 40
+export HOLD_DELAY_CELLS := 1
+export HOLD_MARGIN := 3
+
 # CLOCK TREE INPUT
 # The top's tree lands the banks' flops with its own, so it reads the routed
 # bank's insertion from the bank's final clock report.

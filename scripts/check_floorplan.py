@@ -9,6 +9,7 @@ import odb
 # TARGETS
 UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.01
+BOTTOM_RISE_UM = 0.048
 MACRO_GAP_UM = (1.5, 3.0)
 CHANNEL_UM = (25.0, 35.0)
 WALKER_REACH_UM = 50.0          # about 45 um from the walker to every pool pin
@@ -135,8 +136,11 @@ def check_macros(block):
             gap = micron(block, upper.getBBox().yMin() - lower.getBBox().yMax())
             if not MACRO_GAP_UM[0] <= gap <= MACRO_GAP_UM[1]:
                 problems.append(f"gap {gap:.2f} um above {lower.getName()}")
-        if column[0].getBBox().yMin() != core.yMin():
-            problems.append(f"{column[0].getName()} is not on the core's bottom edge")
+        # The lowest SRAM may stand up to one M4 pitch above the core's
+        # bottom edge, where its pins meet the M4 tracks.
+        rise = micron(block, column[0].getBBox().yMin() - core.yMin())
+        if not 0 <= rise < BOTTOM_RISE_UM:
+            problems.append(f"{column[0].getName()} is {rise:.3f} um off the core's bottom edge")
     if west[0].getBBox().xMin() != core.xMin():
         problems.append("west column is not on the core's west edge")
     channel = micron(block, east[0].getBBox().xMin() - west[0].getBBox().xMax())

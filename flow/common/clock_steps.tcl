@@ -1,5 +1,6 @@
 # Delay steps on clock nets, one buffer at a time. A level sets
-# ::delay_buffer and ::step_parasitics (placement or global_routing).
+# ::delay_buffer and ::step_parasitics (placement, or none where the caller
+# estimates the parasitics itself).
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -17,12 +18,28 @@ proc add_step {load_pins label} {
   set first [lindex $load_pins 0]
   set net [$first getNet]
   set box [$first getBBox]
+  set x [expr {[$box xMin] / double($dbu)}]
+  set y [expr {[$box yMin] / double($dbu)}]
+
+  # A location on a macro crashes the legalizer (SIGFPE in pointOffMacro),
+  # so a step for a macro pin goes 1.5 um out from the macro's nearer edge.
+  set load [$first getInst]
+  if {[[$load getMaster] isBlock]} {
+    set outline [$load getBBox]
+    if {[$box xMin] - [$outline xMin] < [$outline xMax] - [$box xMax]} {
+      set x [expr {[$outline xMin] / double($dbu) - 1.5}]
+    } else {
+      set x [expr {[$outline xMax] / double($dbu) + 1.5}]
+    }
+  }
   set names [lmap iterm $load_pins {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
   set name [format "clk_balance_%s_%d" $label [incr ::balance_steps($label)]]
   insert_buffer -buffer_cell $::delay_buffer -net [$net getName] -load_pins $names \
-    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+    -location [list $x $y] \
     -buffer_name $name -net_name ${name}_net
-  estimate_parasitics -$::step_parasitics
+  if {$::step_parasitics ne "none"} {
+    estimate_parasitics -$::step_parasitics
+  }
   return [[driver_of [$first getNet]] getInst]
 }
 
@@ -42,5 +59,7 @@ proc remove_step {inst} {
   }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
-  estimate_parasitics -$::step_parasitics
+  if {$::step_parasitics ne "none"} {
+    estimate_parasitics -$::step_parasitics
+  }
 }

@@ -63,8 +63,13 @@ proc report_insertion {file corner} {
   puts $out [format "%-40s %8s %8s %8s %6s" sinks min mean max count]
   puts $out [format "%-40s %8.1f %8.1f %8.1f %6d" flops $flop_min $flop_mean $flop_max [llength $flops]]
   set sram_times [lmap entry $srams {lindex $entry 1}]
-  lassign [summary $sram_times] sram_min sram_mean sram_max
-  puts $out [format "%-40s %8.1f %8.1f %8.1f %6d" "SRAM clock pins" $sram_min $sram_mean $sram_max [llength $srams]]
+  set sram_min ""
+  set sram_mean ""
+  set sram_max ""
+  if {[llength $srams] > 0} {
+    lassign [summary $sram_times] sram_min sram_mean sram_max
+    puts $out [format "%-40s %8.1f %8.1f %8.1f %6d" "SRAM clock pins" $sram_min $sram_mean $sram_max [llength $srams]]
+  }
   puts $out [format "%-40s %8.1f" "flop window" [expr {$flop_max - $flop_min}]]
   foreach entry $srams {
     lassign $entry name time

@@ -17,8 +17,15 @@ set block [ord::get_db_block]
 set dbu [[$block getTech] getDbUnitsPerMicron]
 
 # SETTINGS
-set hold_margin 10                     ;# ps, at both corners, for the top's flat timing
+# ps at both corners, 10 by default for the bank's share of flat timing
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 10}]
 set hold_share_limit 0.10              ;# hold buffers against standard-cell area
+
+# The top's inputs are timed from the flops' mean clock arrival, early
+# derated, and caught by flops up to 90 ps later, late derated. Their hold
+# buffers outnumber the tool's default cap of 20% of the instances
+# (RSZ-0060), so a level may raise the cap.
+set hold_buffer_percent [expr {[info exists ::env(HOLD_BUFFER_PERCENT)] ? $::env(HOLD_BUFFER_PERCENT) : 20}]
 
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */SDFH*]
@@ -55,7 +62,18 @@ estimate_parasitics -placement
 # alongside the functional ones. The SRAM inputs carry 50 ps of library hold.
 set before [standard_cells]
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -verbose
+# The HB delay cells fall under the platform's *xp* bar, but they give a
+# hold path its delay in far less area than chains of buffers. A level that
+# needs them sets HOLD_DELAY_CELLS.
+set delay_cells [expr {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS)}]
+if {$delay_cells} {
+  unset_dont_use [get_lib_cells */HB*]
+}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+if {$delay_cells} {
+  set_dont_use [get_lib_cells */HB*]
+}
+
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 

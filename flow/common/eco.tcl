@@ -7,6 +7,10 @@ set reports $::env(REPORT_DIR)
 file mkdir $reports
 set block [ord::get_db_block]
 set spef $reports/5_3_eco.spef
+set original {}
+foreach inst [$block getInsts] {
+  dict set original [$inst getName] [[$inst getMaster] getName]
+}
 
 # SETTINGS
 set setup_margin 5                     ;# ps
@@ -44,35 +48,143 @@ file delete $timing
 extract_and_time $spef
 report_corner_slacks $timing {ss ff}
 
-# SETUP BY THRESHOLD VOLTAGE
-# Only cells swapped for a faster flavour of the same size, which leaves
-# every wire as it is. A routed repair with new cells was tried first: after
+# THRESHOLD VOLTAGE SWAPS
+# Only cells swapped for another flavour of the same size, which leaves every
+# wire as it is. A routed repair with new cells was tried first: after
 # global_route -end_incremental the detailed router took up every net again
-# over the old wires (767,000 markers at 90%), so hold misses are left to the
-# next placement run instead.
-set swapped 0
-if {[worst ss max] < 0} {
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
+# over the old wires (767,000 markers at 90%).
+#
+# Each swap is reported to the global router, which crashes (signal 11 in
+# addDirtyNet) unless an incremental session is open. The session is never
+# closed, since no net needs a new route.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+
+proc masters {} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    dict set found [$inst getName] [[$inst getMaster] getName]
   }
-  # The swaps report each changed cell to the global router, which crashes
-  # (signal 11 in addDirtyNet) unless an incremental session is open. The
-  # session is never closed, since no net needs a new route.
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  global_route -start_incremental
-  repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -repair_tns 100 -verbose
-  foreach inst [$block getInsts] {
+  return $found
+}
+
+proc changed {before} {
+  set count 0
+  foreach inst [$::block getInsts] {
     if {[dict get $before [$inst getName]] ne [[$inst getMaster] getName]} {
-      incr swapped
+      incr count
     }
   }
-  set out [open $timing a]
-  puts $out "after $swapped threshold voltage swaps"
-  close $out
-  report_corner_slacks $timing {ss ff}
+  return $count
 }
-puts "eco: $swapped cells swapped, [expr {[clean] ? "timing met" : "timing still missed"}]"
 
-write_stage_db
+# SETUP
+set before [masters]
+if {[worst ss max] < 0} {
+  repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -repair_tns 100 -verbose
+}
+set setup_swaps [changed $before]
+
+# HOLD
+# A cell on a short path goes one flavour slower (SLVT to LVT to RVT) where
+# its own setup slack can spare it. Hold misses left by routing are a few ps.
+set hold_setup_reserve 25              ;# ps of setup slack a swapped cell must keep
+proc slower_master {name} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> stem flavour]} {
+    return ""
+  }
+  set next [dict get {SL L L R R ""} $flavour]
+  if {$next eq ""} {
+    return ""
+  }
+  return [[ord::get_db] findMaster $stem$next]
+}
+
+set before [masters]
+for {set pass 0} {$pass < 40} {incr pass} {
+  # Path ends go stale at the next search or swap, so only their names are
+  # kept.
+  set endpoints {}
+  foreach corner {ss ff} {
+    foreach path_end [find_timing_paths -path_delay min -scenes $corner -slack_max 0 \
+      -group_path_count 200 -endpoint_path_count 1] {
+      lappend endpoints [get_full_name [$path_end pin]]
+    }
+  }
+  set endpoints [lsort -unique $endpoints]
+  if {[llength $endpoints] == 0} {
+    break
+  }
+  set progress 0
+  foreach end_name $endpoints {
+    # The cells are found by walking back from the endpoint over up to four
+    # drivers, since Path pins crashes this release's STA.
+    set best ""
+    set end_pin [sta::sta_to_db_pin [get_pins $end_name]]
+    if {$end_pin eq "NULL" || $end_pin eq ""} {
+      continue
+    }
+    set net [$end_pin getNet]
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set inst [$driver getInst]
+      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        break
+      }
+      set slower [slower_master [[$inst getMaster] getName]]
+      set spare [get_property [get_pins [$inst getName]/[[$driver getMTerm] getName]] slack_max]
+      if {$slower ne "" && $slower ne "NULL" && $spare ne "INF" && $spare >= $hold_setup_reserve} {
+        if {$best eq "" || $spare > [lindex $best 0]} {
+          set best [list $spare $inst $slower]
+        }
+      }
+      set next NULL
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set next [$iterm getNet]
+          break
+        }
+      }
+      set net $next
+    }
+    if {$best ne ""} {
+      lassign $best spare inst slower
+      $inst swapMaster $slower
+      incr progress
+    }
+  }
+  if {$progress == 0} {
+    break
+  }
+}
+set hold_swaps [changed $before]
+
+set out [open $timing a]
+puts $out "after $setup_swaps setup and $hold_swaps hold threshold voltage swaps"
+close $out
+report_corner_slacks $timing {ss ff}
+puts "eco: $setup_swaps setup and $hold_swaps hold swaps, [expr {[clean] ? "timing met" : "timing still missed"}]"
+
+# OUTPUT
+# Extraction has dropped the router's patches from this session's database,
+# so the swaps are applied to a fresh copy of the input in a session of its
+# own, which writes the stage's database.
+set swap_file $reports/5_3_eco_swaps.txt
+set out [open $swap_file w]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict get $original [$inst getName]] ne $master} {
+    puts $out [list [$inst getName] $master]
+  }
+}
+close $out
+exec openroad -no_init -no_splash -exit $::env(FLOW_DIR)/common/eco_apply.tcl >@ stdout 2>@ stderr

@@ -11,7 +11,8 @@ set reports $::env(REPORT_DIR)
 file mkdir $reports
 
 # SETTINGS
-set hold_margin 10                     ;# ps, as after the tree
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 10}]
+set hold_buffer_percent [expr {[info exists ::env(HOLD_BUFFER_PERCENT)] ? $::env(HOLD_BUFFER_PERCENT) : 20}]
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */SDFH*]
 
@@ -68,52 +69,79 @@ report_corner_slacks $timing {ss ff}
 # The SRAM clock taps were picked on placement estimates, which overstate
 # the long wires to the SRAMs. On global-route parasitics two SRAMs came 34
 # and 49 ps before the flops, and the routed bank read the same. Each early
-# SRAM gets delay buffers at its clock pin until it lands nearest the flops'
-# mean.
+# SRAM gets delay buffers at its clock pin, one a round, until it lands
+# nearest the flops' mean. Parasitics can only be estimated again once an
+# incremental route is closed, hence the rounds.
 source $::env(FLOW_DIR)/common/clock_steps.tcl
 set delay_buffer BUFx4_ASAP7_75t_L
-set step_parasitics global_routing
-set sram_tolerance 4.0                 ;# ps
-global_route -start_incremental
+set step_parasitics none
+set sram_rounds 10
 
 set flop_arrivals {}
+set srams {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
     lappend flop_arrivals [clock_arrival [sta::find_pin [$inst getName]/CLK] ss]
+  } elseif {[is_sram $inst]} {
+    lappend srams $inst
   }
 }
 set balance_report $reports/5_1_sram_clock.rpt
 set out [open $balance_report w]
-if {[llength $flop_arrivals] > 0} {
+if {[llength $srams] > 0} {
   set flop_mean [lindex [summary $flop_arrivals] 1]
   puts $out [format "flop mean %.1f ps, late derated at SS on global-route parasitics" $flop_mean]
-  set index 0
-  foreach inst [$block getInsts] {
-    if {![is_sram $inst]} {
-      continue
+  set start {}
+  set steps {}
+  foreach inst $srams {
+    dict set start [$inst getName] [clock_arrival [sta::find_pin [$inst getName]/clk] ss]
+    dict set steps [$inst getName] 0
+  }
+  set step_size {}
+  foreach inst $srams {
+    dict set step_size [$inst getName] 15.0
+  }
+  set open_srams $srams
+  set first_round 1
+  for {set round 0} {$round < $sram_rounds && [llength $open_srams] > 0} {incr round} {
+    global_route -start_incremental
+    if {$first_round} {
+      # insert_buffer legalizes each new buffer, and the legalizer crashes
+      # (SIGFPE) until it has run once in the session.
+      detailed_placement
+      set first_round 0
     }
-    set pin [$inst findITerm clk]
-    set pin_name [$inst getName]/clk
-    set start [clock_arrival [sta::find_pin $pin_name] ss]
-    set steps 0
-    while {$steps < 12} {
-      set before [clock_arrival [sta::find_pin $pin_name] ss]
-      if {$before > $flop_mean - $sram_tolerance} {
-        break
+
+    # A step goes in only where it brings the SRAM nearer the flops' mean,
+    # judged by the last step's size, since taking one out again leaves the
+    # estimator inconsistent (EST-0104).
+    set stepped {}
+    foreach inst $open_srams {
+      set name [$inst getName]
+      set before [clock_arrival [sta::find_pin $name/clk] ss]
+      if {$flop_mean - $before < [dict get $step_size $name] / 2} {
+        continue
       }
-      set added [add_step [list $pin] sram_$index]
-      incr steps
-      set after [clock_arrival [sta::find_pin $pin_name] ss]
-      if {$after > $flop_mean && ($after - $flop_mean) > ($flop_mean - $before)} {
-        remove_step $added
-        incr steps -1
-        break
-      }
+      add_step [list [$inst findITerm clk]] sram_[lsearch $srams $inst]
+      dict incr steps $name
+      lappend stepped [list $inst $before]
     }
-    set end [clock_arrival [sta::find_pin $pin_name] ss]
-    puts $out [format "%-40s %8.1f -> %8.1f  offset %+6.1f  %d steps" [$inst getName] $start $end \
-      [expr {$end - $flop_mean}] $steps]
-    incr index
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+
+    set open_srams {}
+    foreach entry $stepped {
+      lassign $entry inst before
+      set name [$inst getName]
+      set after [clock_arrival [sta::find_pin $name/clk] ss]
+      dict set step_size $name [expr {max(1.0, $after - $before)}]
+      lappend open_srams $inst
+    }
+  }
+  foreach inst $srams {
+    set end [clock_arrival [sta::find_pin [$inst getName]/clk] ss]
+    puts $out [format "%-40s %8.1f -> %8.1f  offset %+6.1f  %d steps" [$inst getName] \
+      [dict get $start [$inst getName]] $end [expr {$end - $flop_mean}] [dict get $steps [$inst getName]]]
   }
 }
 close $out
@@ -121,10 +149,21 @@ close $out
 # REPAIR ON ROUTED PARASITICS
 # Cells that repair adds or moves are routed again incrementally. The scan
 # enable is free during hold repair, as after the tree.
+global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+# The HB delay cells fall under the platform's *xp* bar, but they give a
+# hold path its delay in far less area than chains of buffers. A level that
+# needs them sets HOLD_DELAY_CELLS.
+set delay_cells [expr {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS)}]
+if {$delay_cells} {
+  unset_dont_use [get_lib_cells */HB*]
+}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+if {$delay_cells} {
+  set_dont_use [get_lib_cells */HB*]
+}
 read_sdc $::env(SDC_FILE)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt

@@ -41,14 +41,20 @@ while {[gets $stream line] >= 0} {
     set bank_mean $mean
     set bank_low $low
     set bank_high $high
+  } elseif {$in_ss && [regexp {^SRAM clock pins\s+(\S+)\s+(\S+)\s+(\S+)\s+(\d+)} $line -> low mean high count]} {
+    set sram_low $low
+    set sram_high $high
     break
   }
 }
 close $stream
-if {$bank_mean eq ""} {
-  error "no SS flop line in $bank_report"
+if {$bank_mean eq "" || ![info exists sram_low]} {
+  error "no SS flop and SRAM lines in $bank_report"
 }
-puts [format "cts: bank flops %.1f / %.1f / %.1f ps from the bank's clk pin" $bank_low $bank_mean $bank_high]
+set bank_low [expr {min($bank_low, $sram_low)}]
+set bank_high [expr {max($bank_high, $sram_high)}]
+set bank_middle [expr {($bank_low + $bank_high) / 2}]
+puts [format "cts: bank sinks %.1f to %.1f ps from the bank's clk pin, flop mean %.1f" $bank_low $bank_high $bank_mean]
 
 # BANK CLOCK PINS OFF
 # The builder would put the banks on a macro tree of their own and, left to
@@ -181,16 +187,19 @@ proc report_balance {label} {
 
 # BALANCE
 # The specification (section Clocking) gives the top about 245 ps to the
-# banks' clock pins and its own flops 470 to 555 ps, so that they land with
-# the banks' flops. Here both are judged late and derated at SS: 257 ps at
-# the pins (245 ps with the 5% late derate). Each bank's trunk first gets
-# delay buffers at its clk pin up to that arrival. The register tree then
-# gets a chain at its root buffer's input until the top's flop mean meets
-# the banks' flat flop mean. One buffer goes in at a time, and each chain
-# stops at the step that lands closest.
+# banks' clock pins, 257 ps late and derated, and the top's flops land among
+# the banks' sinks. The upper banks' trunks are longer than that allows, so
+# every bank pin is brought to the target or to the latest trunk, whichever
+# is later. The register tree then gets a chain at its root until the middle
+# of the top's flop range meets the middle of the banks' sink range, which
+# keeps the window across both levels smallest. Each step is one buffer,
+# and each chain stops at the step that lands closest.
 set pin_target 257.0                    ;# ps, late derated at SS
 
-set top_mean [report_balance "after the tree"]
+proc middle {} {
+  lassign [flop_mean] low mean high
+  return [expr {($low + $high) / 2}]
+}
 
 proc register_root {} {
   # The loads that the builder left on the port's net, beside the bank
@@ -201,104 +210,16 @@ proc register_root {} {
   return $::root_loads
 }
 
-# SUBTREES
-# The builder leaves the clock gates and the free flops on two subtrees from
-# the port, and the free flops came about 50 ps after the gated ones. The
-# earlier subtree gets delay buffers at its root until their flop means meet.
-proc subtree_root {iterm} {
-  # The load on the port's net that a clock pin descends from.
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 256} {incr depth} {
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set cell [$driver getInst]
-    set input NULL
-    foreach pin {CLK A} {
-      if {[$cell findITerm $pin] ne "NULL"} {
-        set input [$cell findITerm $pin]
-        break
-      }
-    }
-    if {$input eq "NULL"} {
-      return ""
-    }
-    if {[$input getNet] eq $::port_net} {
-      return $input
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
-
-set subtree_of {}
-foreach inst $clk_flops {
-  dict lappend subtree_of [subtree_root [$inst findITerm CLK]] $inst
-}
-
-proc subtree_means {} {
-  set means {}
-  dict for {root members} $::subtree_of {
-    set arrivals [lmap inst $members {clock_arrival [sta::find_pin [$inst getName]/CLK] ss}]
-    dict set means $root [lindex [summary $arrivals] 1]
-  }
-  return $means
-}
-
-set means [subtree_means]
-dict for {root mean} $means {
-  puts [format "cts: subtree under %s: %d flops, mean %.1f ps" [[$root getInst] getName] \
-    [llength [dict get $subtree_of $root]] $mean]
-}
-if {[dict size $means] == 2} {
-  lassign [dict keys $means] first second
-  if {[dict get $means $first] > [dict get $means $second]} {
-    lassign [list $second $first] first second
-  }
-  for {set step 0} {$step < $max_steps} {incr step} {
-    set early [dict get $means $first]
-    set late [dict get $means $second]
-    if {$early > $late - $tolerance} {
-      break
-    }
-    set added [add_step [list $first] subtree]
-    set means [subtree_means]
-    set after [dict get $means $first]
-    if {$after > $late && ($after - $late) > ($late - $early)} {
-      remove_step $added
-      set means [subtree_means]
-      break
-    }
-  }
-  dict for {root mean} $means {
-    puts [format "cts: subtree under %s: flop mean %.1f ps after balancing" [[$root getInst] getName] $mean]
-  }
-}
-
-# The register chain goes in first, since its first buffer takes the tree's
-# load off the port's net and so speeds up the bank trunks.
-proc register_steps {target} {
-  set root [register_root]
-  for {set step 0} {$step < $::max_steps} {incr step} {
-    set before [lindex [flop_mean] 1]
-    if {$before > $target - $::tolerance} {
-      break
-    }
-    set added [add_step $root registers]
-    lappend ::register_chain $added
-    set after [lindex [flop_mean] 1]
-    if {$after > $target && ($after - $target) > ($target - $before)} {
-      remove_step $added
-      set ::register_chain [lrange $::register_chain 0 end-1]
-      break
-    }
-  }
-}
-
+report_balance "after the tree"
 set register_chain {}
-register_steps [expr {$pin_target + $bank_mean}]
-set top_mean [report_balance "registers delayed"]
+
+# The register chain starts with one buffer, which takes the tree's load off
+# the port's net and so speeds up the bank trunks.
+lappend register_chain [add_step [register_root] registers]
+foreach bank $banks {
+  set pin_target [expr {max($pin_target, [bank_arrival $bank])}]
+}
+puts [format "cts: bank pins aimed at %.1f ps" $pin_target]
 
 foreach bank $banks {
   set pin [$bank findITerm clk]
@@ -308,7 +229,7 @@ foreach bank $banks {
     if {$before > $pin_target - $tolerance} {
       break
     }
-    set added [add_step $pin $label]
+    set added [add_step [list $pin] $label]
     set after [bank_arrival $bank]
     if {$after > $pin_target && ($after - $pin_target) > ($pin_target - $before)} {
       remove_step $added
@@ -316,26 +237,25 @@ foreach bank $banks {
     }
   }
 }
-set top_mean [report_balance "bank pins delayed"]
+report_balance "bank pins delayed"
 
-# The register chain is then trimmed to the banks' flat flop mean.
-set bank_flat 0.0
+set pins 0.0
 foreach bank $banks {
-  set bank_flat [expr {$bank_flat + [bank_arrival $bank] + $bank_mean}]
+  set pins [expr {$pins + [bank_arrival $bank]}]
 }
-set bank_flat [expr {$bank_flat / [llength $banks]}]
-puts [format "cts: banks' flat flop mean %.1f ps" $bank_flat]
-register_steps $bank_flat
-while {[llength $register_chain] > 0} {
-  set before [lindex [flop_mean] 1]
-  if {$before < $bank_flat + $tolerance} {
+set target [expr {$pins / [llength $banks] + $bank_middle}]
+puts [format "cts: top flop range centred on %.1f ps" $target]
+for {set step 0} {$step < $max_steps} {incr step} {
+  set before [middle]
+  if {$before > $target - $tolerance} {
     break
   }
-  remove_step [lindex $register_chain end]
-  set register_chain [lrange $register_chain 0 end-1]
-  set after [lindex [flop_mean] 1]
-  if {$after < $bank_flat && ($bank_flat - $after) > ($before - $bank_flat)} {
-    lappend register_chain [add_step [register_root] registers]
+  set added [add_step [register_root] registers]
+  lappend register_chain $added
+  set after [middle]
+  if {$after > $target && ($after - $target) > ($target - $before)} {
+    remove_step $added
+    set register_chain [lrange $register_chain 0 end-1]
     break
   }
 }
@@ -355,12 +275,12 @@ set flat_low $low
 set flat_high $high
 foreach bank $banks {
   set arrival [bank_arrival $bank]
-  puts $out [format "%-40s %8.1f %8.1f %8.1f   clk pin %.1f" "[$bank getName] flops" \
+  puts $out [format "%-40s %8.1f %8.1f %8.1f   clk pin %.1f" "[$bank getName] sinks" \
     [expr {$arrival + $bank_low}] [expr {$arrival + $bank_mean}] [expr {$arrival + $bank_high}] $arrival]
   set flat_low [expr {min($flat_low, $arrival + $bank_low)}]
   set flat_high [expr {max($flat_high, $arrival + $bank_high)}]
 }
-puts $out [format "%-40s %8.1f %8.1f   window %.1f" "all clk flops" $flat_low $flat_high [expr {$flat_high - $flat_low}]]
+puts $out [format "%-40s %8.1f %8.1f   window %.1f" "all clk sinks" $flat_low $flat_high [expr {$flat_high - $flat_low}]]
 close $out
 utl::redirectFileAppendBegin $clock_report
 report_clock_skew
