@@ -23,7 +23,8 @@ function-bank:
 early-top:
 	$(MAKE) LEVEL=wfvbc_bank VIEW_SOURCE=build/wfvbc_bank/3_place.odb VIEWS=build/wfvbc_bank/views_placed views-timing
 	$(MAKE) LEVEL=wfvbc BANK_VIEWS=build/wfvbc_bank/views_placed synth
-	$(SIGNOFF) run signoff/wfvbc.toml --early build/wfvbc/1_synth.v --out $(CI_OUT)/wfvbc.early
+	$(SIGNOFF) run signoff/wfvbc.toml -D bank_views=build/wfvbc_bank/views_placed --early build/wfvbc/1_synth.v \
+	  --out $(CI_OUT)/wfvbc.early
 
 # README PICTURE
 # doc/images/wfvbc_bank_place.png and wfvbc_place.png are generated here from

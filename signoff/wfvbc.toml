@@ -1,6 +1,10 @@
 include = "signoff/wfvbc.limits.toml"
 design = "designs/wfvbc.json"
 
+# The bank's hand-off views. CI points this at views of the placed bank.
+[vars]
+bank_views = "build/wfvbc_bank/views"
+
 [files]
 synth = "build/wfvbc/1_synth.v"
 odb = "build/wfvbc/6_final.odb"
@@ -68,9 +72,9 @@ output_ns = [0.0, 0.500]
 # PARTITIONS AND MEMORIES
 [[macro]]
 name = "wfvbc_bank"
-lef = "build/wfvbc_bank/views/wfvbc_bank.lef"
-gds = "build/wfvbc_bank/views/wfvbc_bank.gds"
-lib = { slow = "build/wfvbc_bank/views/wfvbc_bank_ss.lib", typical = "build/wfvbc_bank/views/wfvbc_bank_tt.lib", fast = "build/wfvbc_bank/views/wfvbc_bank_ff.lib" }
+lef = "$bank_views/wfvbc_bank.lef"
+gds = "$bank_views/wfvbc_bank.gds"
+lib = { slow = "$bank_views/wfvbc_bank_ss.lib", typical = "$bank_views/wfvbc_bank_tt.lib", fast = "$bank_views/wfvbc_bank_ff.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"
