@@ -56,7 +56,7 @@ The plan was reviewed by working concrete request sequences, floorplan figures a
      - The bottom and top edge pins did not fit the spine. The bottom edge's 867 pins need 83 um on M5 alone.
      - serious
      - Pins on M5 and M7 at two tracks, about 18 pins per um, with a spine about 60 um wide.
-     - Floorplan check (``scripts/check_floorplan.py``) and the congestion map of the first top placement
+     - Floorplan check (``scripts/check_floorplan.py``), 12 of 12 items pass on the bank of run bank_004, and the congestion map of the first top placement (top_001), whose global route has no overflow
    * - R10
      - The cell estimates did not match a count of the units.
      - minor

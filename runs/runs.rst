@@ -66,3 +66,13 @@ One row a run that decided something. Slack in ps at SS unless marked, area in u
      - not run
      - 3,506
      - bank_003_route
+   * - bank_004
+     - wfvbc_bank, ``IN_FLIGHT`` 12
+     - GDS, views and a full sign-off run (SIGNOFF PASS)
+     - 0 (+15.1)
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0
+     - 3,501
+     - bank_004_routed
