@@ -76,3 +76,13 @@ One row a run that decided something. Slack in ps at SS unless marked, area in u
      - 0
      - 3,501
      - bank_004_routed
+   * - top_002
+     - wfvbc, ``IN_FLIGHT`` 12
+     - detailed route (4 violations, still running at the end of the session)
+     - 0 (+482, global route)
+     - 0
+     - -10.3 (FF, global route)
+     - 0
+     - not run
+     - 3,470
+     - top_002_back_end

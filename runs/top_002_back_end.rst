@@ -1,7 +1,7 @@
 Top scan chains, clock tree and hold repair
 ===========================================
 
-This run took the top from synthesis against the routed bank's views (bank_004) through scan stitching, the clock tree, hold repair and routing with ``make LEVEL=wfvbc grt`` and ``gds`` on 8 threads.
+This run took the top from synthesis against the routed bank's views (bank_004) through scan stitching, the clock tree, hold repair, global route and detailed route with ``make LEVEL=wfvbc gds views`` on 8 threads, with the scripts of commit b310154. Detailed route had not ended when the session stopped, so this record has no GDS, sign-off or flat figures.
 
 Scan chains
 -----------
@@ -25,7 +25,19 @@ The banks' clock pins are taken off the clock net before the tree is built. Left
 * one at each bank pin, up to 257 ps (245 ps nominal) or to the latest trunk, whichever is later;
 * further root steps until the middle of the top's flop range meets the middle of the banks' sink range, which keeps the flat window smallest.
 
-Results are in the table at the end of this record.
+Measured at the tree on placement parasitics, late derated at SS, with the bank's sinks taken as the bank's pin arrival plus its own report (238.1 to 292.0 ps from its pin):
+
+.. code-block:: text
+
+   sinks                                         min     mean      max
+   top flops on clk                            486.3    503.8    578.8
+   u_bank0 sinks                               503.0    524.9    556.9   clk pin 264.9
+   u_bank1 sinks                               509.9    531.8    563.8   clk pin 271.8
+   u_bank2 sinks                               495.6    517.5    549.5   clk pin 257.5
+   u_bank3 sinks                               495.2    517.1    549.1   clk pin 257.1
+   all clk sinks                               486.3    578.8   window 92.6
+
+The first root step took the tree's load off the port's net and brought the upper banks' trunks from 288 ps down to the target. The top's own flops span 92 ps, most of the window. About 140 free flops, the dispatch registers and the response FIFOs' select registers, come about 50 ps after the rest, and they also carry the three hold misses left after global route. Balancing the builder's two subtrees against each other was tried and dropped: a step at a subtree root is about 36 ps, coarser than the difference of their means (20 ps). The figures still need the flat clock report on extracted parasitics.
 
 Hold repair
 -----------
@@ -57,3 +69,26 @@ Two changes brought it under the limit. Hold repair may now use the ``HB*xp67`` 
    * - HB cells allowed, 3 ps margin
      - 1,765
      - 5.2%
+
+Global and detailed route
+-------------------------
+
+Global route had no overflow. M3 is the fullest layer (42%), and M5 carries most of the spine's long wires (28%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - SS setup WNS (ps)
+     - SS hold WNS (ps)
+     - FF hold WNS (ps)
+   * - After hold repair at the tree
+     - +528.5
+     - +13.5
+     - +1.4
+   * - Global route, after repair
+     - +482.1
+     - +14.8
+     - -10.3 (3 endpoints)
+
+Detailed route went 14,252, 3,687, 3,102, 459, 216, 119, 21 and then 4 violations from the fifth pass on, at about 40 s a pass. It was still running at the end of the session. Not run: the ECO stage, fill, GDS, the top's views, the sign-off run in either mode, the IR drop, flat timing and the flat clock report.

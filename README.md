@@ -2,48 +2,51 @@
 
 Whitefish-VBC is the snapshot-aware extent-map cache of a storage DPU. It maps a volume, a 4 KiB-block extent and a snapshot generation to a 36-bit physical block number. Requests arrive on a 112-bit valid/ready port and responses leave on a 72-bit port, out of order by tag. Four hardened bank partitions (`wfvbc_bank`, each with four 128x64 tag SRAMs and four 256x64 version-pool SRAMs) sit around a top spine (`wfvbc`) that hashes requests to the banks, merges their responses, carries a neighbour's 576-bit write-data bus through two flop stages and holds the block's node on the 16-bit register ring. The target is ASAP7 at 900 MHz.
 
-![Placed bank partition](doc/images/wfvbc_bank_place.png)
+![Routed bank partition](doc/images/wfvbc_bank_route.png)
 
 ## Targets and results
 
-Every figure comes from the RTL of commit 717a741 (unchanged since), through the run named in its row; the bank's back-end figures are from the scripts of commit 1bcd01b. The runs are described in `runs/`; bench figures are from the sign-off command with the bench of commit 72c0465.
+The RTL is frozen at commit 717a741. The bank's figures come from run bank_004 (scripts of commit b310154) and its sign-off run, which passes. The top's figures come from run top_002 (scripts of commit b310154), which had not finished detailed routing at the end of the session. The runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.111 ns | bank after its clock tree and global route: -0.6 ps (2 endpoints); top placed: met, +139 ps (ideal clocks) | bank_002, top_001 |
-| Hold at FF, 8 ps uncertainty | 0 ps slack | bank after global route: +5.8 ps at FF, +15.9 ps at SS; top not yet measured | bank_002 |
-| Ring clock 100 MHz, scan shift 100 MHz | 10 ns | top placed: ring ports +5.7 ns, crossings +526 ps against their bound | top_001 |
-| Port budgets (request 500 ps, response 445 ps, bus 555 ps, ring 4 ns) | as listed | constrained and met at the placed top; early sign-off passes both levels | top_001 |
-| Insertion delay at every flop and SRAM clock pin | at most 595 ps | bank alone: 261 to 316 ps late derated at SS from its clk pin; flat not yet measured | bank_002 |
-| Skew across both levels | at most 100 ps | bank alone: flop window 49.7 ps, SRAM pins 23 ps early to 32 ps late; flat not yet measured | bank_002 |
-| Hold buffers | under 10% of cell area | bank: 2,842 buffers, 5.9% of cell area; top not yet repaired | bank_002 |
-| SLVT share | at most 32% of cells | bank 28.6%, top 19.8% (placed) | bank_001b, top_001 |
-| Partition utilization at start | 53% | 53.0% | bank_001b |
+| Main clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.111 ns | bank +15.1 ps (sign-off); top after global route +482 ps | bank_004, top_002 |
+| Hold at every corner, 8 ps uncertainty | 0 ps slack | bank +4.2 ps at FF, +11.1 ps at SS (sign-off); top after global route -10.3 ps at FF (3 endpoints), not yet repaired on routed parasitics | bank_004, top_002 |
+| Ring clock 100 MHz, scan shift 100 MHz | 10 ns | bank shift +7.7 ns setup, +4.2 ps hold; top not yet measured on routed parasitics | bank_004, top_002 |
+| Port budgets (request 500 ps, response 445 ps, bus 555 ps, ring 4 ns) | as listed | bank: sign-off sdc and constrained checks pass; top placed: early sign-off passes (CI) | bank_004, top_002 |
+| Insertion delay at every flop and SRAM clock pin | at most 595 ps | bank alone 238 to 292 ps late derated at SS from its clk pin; flat, estimated at the top's tree from the bank's report: 486 to 579 ps | bank_004, top_002 |
+| Skew across both levels | at most 100 ps | bank alone: flops 32.4 ps, all sinks 54 ps; flat, same estimate: 92.6 ps. The flat clock report needs the routed top and has not been run | bank_004, top_002 |
+| Hold buffers | under 10% of cell area | bank 2,843 buffers, 5.9%; top 1,922 cells (HB delay cells and buffers), 5.7% | bank_004, top_002 |
+| SLVT share | at most 32% of cells | bank 27.2%; top 20.8% after global route | bank_004, top_002 |
+| Partition utilization at start | 53% | 53.0% | bank_004 |
 | Plain channels between partitions | at most 10 um | 5.04 um | top_001 |
-| Static IR drop per rail (bank 1.0%, top 2.0%) | 3% in total | not yet run | |
+| Static IR drop per rail (bank 1.0%, top 2.0%) | 3% in total | bank 0.49% (3.4 mV); top not yet run | bank_004, top_002 |
 | Accepts per 1,000 cycles (workload run) | at least 990 | 1,000 | bench, `workload` |
 | Head-hit latency | at most 10 cycles | 9 cycles | bench, `latency` |
-| Mutants caught (top draw, bank draw) | 85% of 30, 70% of 20 | 29/30 and 19/20 at both levels | bench |
-| RTL coverage | 90% lines and branches | 99.8% lines, 98.5% branches | bench |
-| Placed cells (planned 113,000) | estimate | bank 21,095 each, top 20,609 of which 5,282 are scan ties, before the clock tree | bank_001b, top_001 |
+| Mutants caught (top draw, bank draw) | 85% of 30, 70% of 20 | bank 29/30 and 19/20 in its sign-off run; top 29/30 and 19/20 | bank_004, bench |
+| RTL coverage | 90% lines and branches | 99.8% lines, 97.9% branches (bank sign-off run) | bank_004 |
+| Placed cells (planned 113,000) | estimate | bank 24,903 each routed; top 18,410 after global route; whole block about 118,000 | bank_004, top_002 |
 
 ## Status
 
-The design is not signed off. No level has been routed to GDS yet, so no full sign-off run exists.
+The bank (`wfvbc_bank`) is signed off: its full sign-off run on the routed database says SIGNOFF PASS (bank_004). The top (`wfvbc`) is stitched, has its clock tree and hold repair and is globally routed without overflow. Its detailed route was still running at the end of the session, with 4 violations left after 10 passes, so the top has no GDS, no full sign-off run and no flat timing yet.
 
 Closed:
 - the interface specification, the specification, the design review table, and the reference model with its tests (48 pass);
 - the two Murphi models (`make model`), which pass and catch each of the four review fixes when it is removed;
-- the complete RTL at full size, with `IN_FLIGHT` set to 12 from the first synthesis;
-- the testbench: all twelve runs pass through the sign-off command in about 20 s, and mutants run in CI;
-- both levels synthesized and placed at 1.111 ns with setup met at SS, and the early sign-off of both levels passing in CI.
+- the complete RTL at full size, frozen at commit 717a741;
+- the testbench: all runs pass at RTL and, from random starts, on the bank's synthesized and final netlists; coverage and mutants run in CI;
+- the bank: scan (six chains), clock tree with the SRAMs on the register tree, routing, ECO, GDS, the hand-off views (LEF, Liberty at SS, TT and FF each from a session of its own, netlist, SPEF, SDC, GDS) and SIGNOFF PASS;
+- the top: scan stitching of its eight chains, the whole-block scan shift simulation, and its clock tree with bank trunks.
 
 Open:
-- the bank is stitched into six chains, has its clock tree and hold repair, and is globally routed with no overflow, 0.6 ps short of setup at SS (bank_002). Detailed routing stops on 13 pins of the east SRAM column (DRT-0255), whose pins lie 20 nm off the M3 and M5 tracks, so the east column must be placed on track before the grid is built (bank_003). GDS and the hand-off views follow. The top has no scan chains, clock tree or routing yet;
-- the full sign-off runs of both levels and modes, flat timing, the flat clock report and static IR drop;
-- `signoff/pending` lists the measured misses of the project's own checks;
+- the top: detailed route to the end, the ECO stage, GDS, its views, the full sign-off run in both modes (with the `levels` check on the bank's passing run), static IR drop, and then flat timing, the flat clock report and the design figures, which read the final top. `make signoff` is written and has not been run from a clean checkout;
+- the top's own flops span 92 ps at its tree (486 to 579 ps late derated, estimated at placement), most of the flat window. About 140 free flops (the dispatch registers and the response FIFOs' select registers) come about 50 ps after the rest;
+- the bank's SRAM clock pins land 22 ps early to 32 ps late of its flops (plan: 5 ps), and its sinks span 226.8 to 278.1 ps late nominal against the plan's 240 to 290 ps (`signoff/pending`). The delay steps at the SRAM pins are about 40 ps, too coarse to do better;
 - four mutants survive. Two change only which free index the allocator hands out, one flips a spare tag bit, and one adds pool reads that no output uses. The specification leaves all four unobservable at the ports;
-- RTL freeze is not declared.
+- the flow scripts `flow/wfvbc/place.tcl` and `flow/wfvbc_bank/place.tcl` differ only in the repair margins, and should become one.
+
+Sign-off is the machine's `signoff` command: only its SIGNOFF PASS counts. The project's own checks (`make own-checks`) cover what it does not measure: flat timing across both levels, insertion and skew at every sink, utilization, channels, SLVT share, hold-buffer area and a four-state reset simulation.
 
 ## Building and testing
 
@@ -52,8 +55,10 @@ The test command is `make ci` (CI calls it through `.ci/run`). It runs the refer
 | Target | What it does |
 |---|---|
 | `make LEVEL=wfvbc_bank place` | bank synthesis, floorplan, grid, scan swap, placement and scan stitching |
-| `make LEVEL=wfvbc_bank grt`, `route`, `gds`, `views` | bank clock tree, repair and global route (run); detailed route, antenna, fill, GDS and hand-off views (scripted, not yet run to the end) |
-| `make LEVEL=wfvbc place` | bank views, then top synthesis through placement |
+| `make LEVEL=wfvbc_bank gds views` | bank clock tree, repair, routing, ECO, fill, GDS and hand-off views in `build/wfvbc_bank/views` |
+| `make LEVEL=wfvbc gds views` | the top on the bank's views, through GDS and its own views |
+| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each level and the project's own checks (outside CI, a few hours) |
+| `make LEVEL=wfvbc_bank scan-shift`, `make LEVEL=wfvbc scan-shift-top` | zero-delay shift through every chain of the bank, or of the whole block |
 | `make model` | the two Murphi models (outside CI, about 4 minutes) |
 | `make own-checks` | flat timing, clock report, design figures, four-state simulation |
 | `make check-floorplan` | floorplan and scan targets of a placed level |
