@@ -1,7 +1,7 @@
 Top scan chains, clock tree and hold repair
 ===========================================
 
-This run took the top from synthesis against the routed bank's views (bank_004) through scan stitching, the clock tree, hold repair, global route and detailed route with ``make LEVEL=wfvbc gds views`` on 8 threads, with the scripts of commit b310154. Detailed route had not ended when the session stopped, so this record has no GDS, sign-off or flat figures.
+This run took the top from synthesis against the routed bank's views (bank_004) through scan stitching, the clock tree, hold repair, global route and detailed route with ``make LEVEL=wfvbc gds views`` on 8 threads, with the scripts of commit b310154. It then ran the ECO stage, fill, GDS and the views, a full sign-off run and the project's own checks.
 
 Scan chains
 -----------
@@ -91,4 +91,71 @@ Global route had no overflow. M3 is the fullest layer (42%), and M5 carries most
      - +14.8
      - -10.3 (3 endpoints)
 
-Detailed route went 14,252, 3,687, 3,102, 459, 216, 119, 21 and then 4 violations from the fifth pass on, at about 40 s a pass. It was still running at the end of the session. Not run: the ECO stage, fill, GDS, the top's views, the sign-off run in either mode, the IR drop, flat timing and the flat clock report.
+Detailed route went 14,252, 3,687, 3,102, 459, 216, 119, 21 and then 4 violations from the fifth pass on, and reached 0 in the seventh pass of the later rounds (76 minutes in all on 8 threads, much of it beside the bank's own route). The ECO stage found no cell to swap: the three FF hold misses (-6.6 ps) are QN to SI paths whose cells are already RVT.
+
+Trunk net names
+---------------
+
+The first sign-off run stopped in every netlist check: ``cts.tcl`` gave each trunk buffer and its output net the same name (``clk_trunk_u_bank0_1``), which Yosys refuses. ``cts.tcl`` now names the nets ``..._net``. To keep the routed database, the 14 nets were renamed in ``6_final.odb`` by a one-off odb script before the sign-off run below, which changes no connection. The next run of the top rebuilds the database from the corrected script.
+
+Sign-off
+--------
+
+``signoff run signoff/wfvbc.toml -j 10`` on that database:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        16 of 16 items passed, 24 s
+   PASS  size         2 of 2 items passed, 31 s
+   PASS  structure    6 of 6 items passed, 39 s
+   N/A   antenna      the kit has no antenna rules
+   FAIL  crossings    8 of 10 items passed, 58 s
+   PASS  placement    4 of 4 items passed, 60 s
+   PASS  coverage     3 of 3 items passed, 64 s
+   PASS  grid         7 of 7 items passed, 107 s
+   PASS  parasitics   3 of 3 items passed, 123 s
+   FAIL  electrical   7 of 13 items passed, 123 s
+   FAIL  slack        28 of 30 items passed, 124 s
+   PASS  equiv        6 of 6 items passed, 125 s
+   PASS  corners      11 of 11 items passed, 125 s
+   PASS  macros       7 of 7 items passed, 135 s
+   PASS  rtl          6 of 6 items passed, 313 s
+   FAIL  clocks       13 of 16 items passed, 331 s
+   PASS  constrained  19 of 19 items passed, 331 s
+   PASS  exceptions   3 of 3 items passed, 332 s
+   PASS  power        4 of 4 items passed, 336 s
+   PASS  sdc          21 of 21 items passed, 341 s
+   PASS  gatesim      24 of 24 items passed, 358 s
+   PASS  routing      6 of 6 items passed, 392 s
+   PASS  lvs          7 of 7 items passed, 456 s
+   PASS  ir           2 of 2 items passed, 587 s
+   PASS  mutants      2 of 2 items passed, 739 s
+   (drc, faults, levels and record had not reported when this excerpt was taken)
+
+* Slew: 218 pins over 0.32 ns at SS, worst 0.439 ns on long spine nets.
+* Hold: -6.6 ps at FF, 3 of 11,032 endpoints, among the late-tail select registers of ``gen_fifo[3]``.
+* Port skew: 63.2 ps at SS against 55.55 ps, 18 of 1,560 port registers, the late-tail flops of ``u_response_merge``.
+* Crossings: the two shift-mode entries for the resets matched nothing, since the shift mode is not searched. They were removed, and a crossings-only run then passed (see below).
+* Record: the top has no row in ``runs/signoff.csv`` yet.
+
+Own checks
+----------
+
+.. code-block:: text
+
+   PASS  insertion flat SS: 21787 sinks, 468.5 to 583.7 ps (window 115.2), late derated, limit 595.0 ps
+   FAIL  window flat SS: 115.2 ps across both levels, limit 100.0 ps
+   FAIL  top tree top SS: partition pins 4 sinks, 233.3 to 280.1 ps, late nominal, range 230.0 to 260.0 ps
+   FAIL  top flops top SS: 5215 sinks, 446.2 to 533.7 ps (window 87.5), late nominal, range 470.0 to 555.0 ps
+   FAIL  setup func SS: WNS -33.4 ps, TNS -130.0 ps, 10 endpoints failing
+   FAIL  hold func FF: WNS -6.6 ps, TNS -14.1 ps, 3 endpoints failing
+   PASS  top hold buffers: 2018 cells named hold<N>, 206.0 of 3469.6 um2 at 6_final (5.94%), limit 10%
+   PASS  whole block (4 banks and the top) SLVT share: 26.2% of 118022 standard cells, limit 32%
+
+The flat setup misses are scan inputs in the functional mode (``scan_in[15]``, ``[17]`` and ``[20]`` into SI pins of the upper banks), each with the top's 500 ps port budget and the wire up the spine. Flat timing also read 1,715 drivers without full parasitics, which has not been traced yet. The flat window is the main miss: the top's own flops span 87.5 ps, and their late tail sets both ends of the port-skew and hold misses.
+
+Not run or not checked: a sign-off run with ``--record``, ``make signoff`` from a clean checkout, and the whole-block scan shift on the final netlists.

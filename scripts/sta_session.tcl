@@ -36,7 +36,7 @@ proc run_session {tool script settings log seconds threads} {
   set command [list timeout $seconds $tool -no_init -no_splash -threads $threads -exit $script]
   set code [catch {exec {*}$command > $log 2>@1} message options]
   foreach {name value} $settings {
-    unset ::env($name)
+    unset -nocomplain ::env($name)
   }
   set handle [open $log]
   set text [read $handle]

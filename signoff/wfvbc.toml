@@ -99,22 +99,10 @@ modes = ["func"]
 reason = "main reset, asynchronous at the pin, into u_main_reset_sync"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops take their scan inputs, so the reset pin reaches no register"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["ring_rst_n"]
 modes = ["func"]
 reason = "ring reset, asynchronous at the pin, into u_ring_reset_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["ring_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops take their scan inputs, so the reset pin reaches no register"
 
 # RING BRIDGE
 [[crossing]]

@@ -109,7 +109,7 @@ foreach bank $banks {
     $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block clk_trunk_${label}_$index]
+    set net [odb::dbNet_create $block clk_trunk_${label}_${index}_net]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
   }

@@ -6,30 +6,30 @@ Whitefish-VBC is the snapshot-aware extent-map cache of a storage DPU. It maps a
 
 ## Targets and results
 
-The RTL is frozen at commit 717a741. The bank's figures come from run bank_004 (scripts of commit b310154) and its sign-off run, which passes. The top's figures come from run top_002 (scripts of commit b310154), which had not finished detailed routing at the end of the session. The runs are described in `runs/`.
+The RTL is frozen at commit 717a741. The bank's figures come from run bank_004 (scripts of commit b310154) and its sign-off run, which passes. The top's figures come from run top_002 (scripts of commit b310154, with its 14 trunk nets renamed in the routed database, see the record) and its full sign-off run, which fails on the items listed below. The runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.111 ns | bank +15.1 ps (sign-off); top after global route +482 ps | bank_004, top_002 |
-| Hold at every corner, 8 ps uncertainty | 0 ps slack | bank +4.2 ps at FF, +11.1 ps at SS (sign-off); top after global route -10.3 ps at FF (3 endpoints), not yet repaired on routed parasitics | bank_004, top_002 |
-| Ring clock 100 MHz, scan shift 100 MHz | 10 ns | bank shift +7.7 ns setup, +4.2 ps hold; top not yet measured on routed parasitics | bank_004, top_002 |
-| Port budgets (request 500 ps, response 445 ps, bus 555 ps, ring 4 ns) | as listed | bank: sign-off sdc and constrained checks pass; top placed: early sign-off passes (CI) | bank_004, top_002 |
-| Insertion delay at every flop and SRAM clock pin | at most 595 ps | bank alone 238 to 292 ps late derated at SS from its clk pin; flat, estimated at the top's tree from the bank's report: 486 to 579 ps | bank_004, top_002 |
-| Skew across both levels | at most 100 ps | bank alone: flops 32.4 ps, all sinks 54 ps; flat, same estimate: 92.6 ps. The flat clock report needs the routed top and has not been run | bank_004, top_002 |
-| Hold buffers | under 10% of cell area | bank 2,843 buffers, 5.9%; top 1,922 cells (HB delay cells and buffers), 5.7% | bank_004, top_002 |
-| SLVT share | at most 32% of cells | bank 27.2%; top 20.8% after global route | bank_004, top_002 |
+| Main clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.111 ns | bank +15.1 ps (sign-off); top +457 ps (flow, extracted); flat across both levels -33.4 ps, on scan inputs in the functional mode | bank_004, top_002 |
+| Hold at every corner, 8 ps uncertainty | 0 ps slack | bank +4.2 ps at FF, +11.1 ps at SS (sign-off); top -6.6 ps at FF, 3 endpoints (sign-off) | bank_004, top_002 |
+| Ring clock 100 MHz, scan shift 100 MHz | 10 ns | bank shift +7.7 ns setup, +4.2 ps hold; top shift setup met, shift hold -6.6 ps at FF (same 3 endpoints) | bank_004, top_002 |
+| Port budgets (request 500 ps, response 445 ps, bus 555 ps, ring 4 ns) | as listed | bank: sign-off sdc and constrained checks pass; top: sign-off sdc and constrained checks pass | bank_004, top_002 |
+| Insertion delay at every flop and SRAM clock pin | at most 595 ps | bank alone 238 to 292 ps late derated at SS from its clk pin; flat 468.5 to 583.7 ps | bank_004, top_002 |
+| Skew across both levels | at most 100 ps | bank alone: flops 32.4 ps, all sinks 54 ps; flat 115.2 ps (miss); top port skew 63.2 ps against 55.55 ps (miss) | bank_004, top_002 |
+| Hold buffers | under 10% of cell area | bank 2,843 buffers, 5.9%; top 2,018 cells (HB delay cells and buffers), 5.9% | bank_004, top_002 |
+| SLVT share | at most 32% of cells | bank 27.2%; top 20.8%; whole block 26.2% | bank_004, top_002 |
 | Partition utilization at start | 53% | 53.0% | bank_004 |
 | Plain channels between partitions | at most 10 um | 5.04 um | top_001 |
-| Static IR drop per rail (bank 1.0%, top 2.0%) | 3% in total | bank 0.49% (3.4 mV); top not yet run | bank_004, top_002 |
+| Static IR drop per rail (bank 1.0%, top 2.0%) | 3% in total | bank 0.49% (3.4 mV); top 1.63% on VDD (11.4 mV) and 12.3 mV on VSS, with each bank's own power (sign-off) | bank_004, top_002 |
 | Accepts per 1,000 cycles (workload run) | at least 990 | 1,000 | bench, `workload` |
 | Head-hit latency | at most 10 cycles | 9 cycles | bench, `latency` |
 | Mutants caught (top draw, bank draw) | 85% of 30, 70% of 20 | bank 29/30 and 19/20 in its sign-off run; top 29/30 and 19/20 | bank_004, bench |
 | RTL coverage | 90% lines and branches | 99.8% lines, 97.9% branches (bank sign-off run) | bank_004 |
-| Placed cells (planned 113,000) | estimate | bank 24,903 each routed; top 18,410 after global route; whole block about 118,000 | bank_004, top_002 |
+| Placed cells (planned 113,000) | estimate | bank 24,903 each routed; top 18,410; whole block 118,022 | bank_004, top_002 |
 
 ## Status
 
-The bank (`wfvbc_bank`) is signed off: its full sign-off run on the routed database says SIGNOFF PASS (bank_004). The top (`wfvbc`) is stitched, has its clock tree and hold repair and is globally routed without overflow. Its detailed route was still running at the end of the session, with 4 violations left after 10 passes, so the top has no GDS, no full sign-off run and no flat timing yet.
+The bank (`wfvbc_bank`) is signed off: its full sign-off run on the routed database says SIGNOFF PASS (bank_004). The top (`wfvbc`) is routed to GDS with 0 routing violations and has had a full sign-off run, which fails on slew, hold, port skew and the missing record row (top_002). Flat timing and the flat clock report have been run and miss their targets, as listed below.
 
 Closed:
 - the interface specification, the specification, the design review table, and the reference model with its tests (48 pass);
@@ -40,8 +40,10 @@ Closed:
 - the top: scan stitching of its eight chains, the whole-block scan shift simulation, and its clock tree with bank trunks.
 
 Open:
-- the top: detailed route to the end, the ECO stage, GDS, its views, the full sign-off run in both modes (with the `levels` check on the bank's passing run), static IR drop, and then flat timing, the flat clock report and the design figures, which read the final top. `make signoff` is written and has not been run from a clean checkout;
-- the top's own flops span 92 ps at its tree (486 to 579 ps late derated, estimated at placement), most of the flat window. About 140 free flops (the dispatch registers and the response FIFOs' select registers) come about 50 ps after the rest;
+- the top's sign-off misses: 218 pins over the slew limit on long spine nets, hold -6.6 ps at FF on 3 scan paths, port skew 63.2 ps against 55.55 ps, and no row in `runs/signoff.csv` yet (`signoff/pending`);
+- flat timing: -33.4 ps setup at SS on scan inputs into the upper banks in the functional mode, the same 3 hold misses, and 1,715 drivers read without full parasitics, not yet traced;
+- the flat clock window is 115.2 ps against 100 ps. The top's own flops span 87.5 ps, and about 140 free flops (dispatch and response-merge registers, the FIFOs' select registers) form a late tail about 50 ps behind the rest, which also sets the port-skew and hold misses. Each of these needs a new top tree and routing;
+- `make signoff` is written and has not been run from a clean checkout;
 - the bank's SRAM clock pins land 22 ps early to 32 ps late of its flops (plan: 5 ps), and its sinks span 226.8 to 278.1 ps late nominal against the plan's 240 to 290 ps (`signoff/pending`). The delay steps at the SRAM pins are about 40 ps, too coarse to do better;
 - four mutants survive. Two change only which free index the allocator hands out, one flips a spare tag bit, and one adds pool reads that no output uses. The specification leaves all four unobservable at the ports;
 - the flow scripts `flow/wfvbc/place.tcl` and `flow/wfvbc_bank/place.tcl` differ only in the repair margins, and should become one.
