@@ -134,12 +134,19 @@ Sign-off
    PASS  lvs          7 of 7 items passed, 456 s
    PASS  ir           2 of 2 items passed, 587 s
    PASS  mutants      2 of 2 items passed, 739 s
-   (drc, faults, levels and record had not reported when this excerpt was taken)
+   PASS  drc          3 of 3 items passed, 1167 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL wfvbc (not signed off): 25 passed; failed: crossings, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+The DRC deck (19 minutes) and the ``levels`` check, which reads the bank's passing run, pass. The failures:
 
 * Slew: 218 pins over 0.32 ns at SS, worst 0.439 ns on long spine nets.
 * Hold: -6.6 ps at FF, 3 of 11,032 endpoints, among the late-tail select registers of ``gen_fifo[3]``.
 * Port skew: 63.2 ps at SS against 55.55 ps, 18 of 1,560 port registers, the late-tail flops of ``u_response_merge``.
-* Crossings: the two shift-mode entries for the resets matched nothing, since the shift mode is not searched. They were removed, and a crossings-only run then passed (see below).
+* Crossings: the two shift-mode entries for the resets matched nothing, since the shift mode is not searched. They were removed, and ``signoff run signoff/wfvbc.toml --only crossings`` then passed 8 of 8 items.
 * Record: the top has no row in ``runs/signoff.csv`` yet.
 
 Own checks

@@ -6,7 +6,7 @@ Whitefish-VBC is the snapshot-aware extent-map cache of a storage DPU. It maps a
 
 ## Targets and results
 
-The RTL is frozen at commit 717a741. The bank's figures come from run bank_004 (scripts of commit b310154) and its sign-off run, which passes. The top's figures come from run top_002 (scripts of commit b310154, with its 14 trunk nets renamed in the routed database, see the record) and its full sign-off run, which fails on the items listed below. The runs are described in `runs/`.
+The RTL is frozen at commit 717a741. The bank's figures come from run bank_004 (scripts of commit b310154) and its sign-off run, which passes. The top's figures come from run top_002 (scripts of commit b310154, with its 14 trunk nets renamed in the routed database, see the record) and its full sign-off run (SIGNOFF FAIL on slack, clocks, electrical and record; crossings since mended). The runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -29,7 +29,7 @@ The RTL is frozen at commit 717a741. The bank's figures come from run bank_004 (
 
 ## Status
 
-The bank (`wfvbc_bank`) is signed off: its full sign-off run on the routed database says SIGNOFF PASS (bank_004). The top (`wfvbc`) is routed to GDS with 0 routing violations and has had a full sign-off run, which fails on slew, hold, port skew and the missing record row (top_002). Flat timing and the flat clock report have been run and miss their targets, as listed below.
+The bank (`wfvbc_bank`) is signed off: its full sign-off run on the routed database says SIGNOFF PASS (bank_004). The top (`wfvbc`) is routed to GDS with 0 routing violations and has had a full sign-off run, which passes DRC, LVS, routing, IR drop, the gate-level bench and the `levels` check on the bank's passing run, and fails on slew, hold, port skew and the missing record row (top_002). Flat timing and the flat clock report have been run and miss their targets, as listed below.
 
 Closed:
 - the interface specification, the specification, the design review table, and the reference model with its tests (48 pass);
