@@ -78,11 +78,11 @@ One row a run that decided something. Slack in ps at SS unless marked, area in u
      - bank_004_routed
    * - top_002
      - wfvbc, ``IN_FLIGHT`` 12
-     - detailed route (4 violations, still running at the end of the session)
-     - 0 (+482, global route)
+     - GDS, views and a full sign-off run (SIGNOFF FAIL)
+     - 0 (+457)
      - 0
-     - -10.3 (FF, global route)
+     - -6.6 (FF, 3 endpoints)
      - 0
-     - not run
+     - 0
      - 3,470
      - top_002_back_end
