@@ -11,7 +11,7 @@ SIGNOFF_OUT := build/signoff
 .PHONY: signoff signoff-build signoff-bank signoff-top
 
 signoff-build:
-	$(MAKE) LEVEL=wfvbc_bank gds scan-shift
+	$(MAKE) LEVEL=wfvbc_bank gds views scan-shift
 	$(MAKE) LEVEL=wfvbc gds scan-shift-top
 
 signoff-bank:
