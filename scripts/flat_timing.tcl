@@ -65,8 +65,9 @@ if {[info commands read_liberty] eq ""} {
         dict incr seen $kind
         switch -- $kind {
           annotation {
-            lassign $result - count
-            item [expr {$count == 0}] "parasitics $name" "$count drivers without full parasitics"
+            lassign $result - count dangling
+            item [expr {$count == 0}] "parasitics $name" \
+              "$count drivers with loads without full parasitics; $dangling drivers of nets without a load carry none"
           }
           clocking {
             lassign $result - count
@@ -105,7 +106,7 @@ load_flat [session_setting FLAT_TOP_NETLIST] [session_setting FLAT_BANK_NETLIST]
 # The SDC measures the mean clock arrival for its port budgets, so the parasitics come first.
 set ::clock_tree_built 1
 read_sdc [session_setting FLAT_SDC]
-result annotation [unannotated_drivers]
+result annotation {*}[unannotated_drivers]
 
 sta::redirect_string_begin
 check_setup -verbose -no_clock -loops

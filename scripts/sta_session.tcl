@@ -142,18 +142,52 @@ proc load_flat {top_netlist bank_netlist top_spef bank_spef banks} {
 # the top's would show here.
 proc unannotated_drivers {} {
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set text [sta::redirect_string_end]
   set counts {}
+  set pins {}
   foreach line [split $text \n] {
     if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count]} {
       lappend counts $count
+    } elseif {[regexp {^ (\S+)$} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[regexp {^  +\S+$} $line]} {
+      # a load pin of a partially annotated driver's net
+    } elseif {[string trim $line] ne ""} {
+      error "unparsed line in report_parasitic_annotation: '$line'"
     }
   }
   if {[llength $counts] != 2} {
     error "report_parasitic_annotation gave no counts:\n$text"
   }
-  return [tcl::mathop::+ {*}$counts]
+  if {[llength $pins] != [tcl::mathop::+ {*}$counts]} {
+    error "report_parasitic_annotation counted [tcl::mathop::+ {*}$counts] drivers and listed [llength $pins]"
+  }
+  # A driver whose net reaches no load has no wire for the extractor to
+  # write: the tree builder's dummy loads, unread SRAM outputs and logic
+  # that synthesis left without a reader. Those are counted apart, and only
+  # drivers with a load count as missing parasitics.
+  set dangling 0
+  set missing 0
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "report_parasitic_annotation listed '$name', which is no pin"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set loads 0
+    if {$net ne "" && $net ne "NULL"} {
+      # Every other pin on the net counts, a bank's port among them.
+      set loads [expr {[llength [get_pins -quiet -of_objects $net]] - 1}]
+      incr loads [llength [get_ports -quiet -of_objects $net]]
+    }
+    if {$loads == 0} {
+      incr dangling
+    } else {
+      incr missing
+    }
+  }
+  return [list $missing $dangling]
 }
 
 proc ps {seconds} {
