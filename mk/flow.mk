@@ -161,10 +161,12 @@ gds: $(BUILD)/6_final.gds
 views: $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL)_ss.lib $(VIEWS)/$(LEVEL)_ff.lib $(VIEWS)/$(LEVEL).v
 
 # $(call stage_rule,NAME,INPUT,OUTPUT)
-# A level may name further inputs of a stage in STAGE_INPUTS_<name>.
+# A level may name further inputs of a stage in STAGE_INPUTS_<name>, and the
+# settings that it passes to the stage in its environment in
+# STAGE_SETTINGS_<name>, so that a changed setting redoes the stage.
 define stage_rule
 $(STAMPS)/$(1).sha: $(2) $$(STAGE_INPUTS_$(1)) FORCE
-	$$(call content_stamp,$(2) $(SDC_FUNC) $(SDC_SHIFT) $(call stage_script,$(1)) $(COMMON_TCL) flow/common/cell_report.tcl $$(STAGE_INPUTS_$(1)),)
+	$$(call content_stamp,$(2) $(SDC_FUNC) $(SDC_SHIFT) $(call stage_script,$(1)) $(COMMON_TCL) flow/common/cell_report.tcl $$(STAGE_INPUTS_$(1)),$$(STAGE_SETTINGS_$(1)))
 
 $(3): $(STAMPS)/$(1).sha $(2)
 	$$(call logged,$(basename $(notdir $(3))),INPUT_DB=$(2) OUTPUT_DB=$(3) SDC_FILE=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) $(STAGE_ENV) $(RUN_OPENROAD) $(call stage_script,$(1)))

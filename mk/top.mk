@@ -43,11 +43,15 @@ $(BUILD)/1_synth.odb: $(BANK_VIEW_FILES)
 # The top's input ports are timed from the flops' mean clock arrival, early
 # derated, and about 900 of them need 70 to 115 ps of hold delay. They need
 # more hold buffers than the tool allows by default, and the HB delay cells.
-# At the bank's 10 ps margin they still took 10.1% of the cell area, so the
-# top repairs to 3 ps.
+# At the bank's 10 ps margin they still took 10.1% of the cell area. At 3 ps
+# (top_002) sign-off found 3 endpoints 6.6 ps short at FF, so the top now
+# repairs to 5 ps.
 export HOLD_BUFFER_PERCENT := 40
 export HOLD_DELAY_CELLS := 1
-export HOLD_MARGIN := 3
+export HOLD_MARGIN := 5
+HOLD_SETTINGS := HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT) HOLD_DELAY_CELLS=$(HOLD_DELAY_CELLS) HOLD_MARGIN=$(HOLD_MARGIN)
+STAGE_SETTINGS_cts_repair := $(HOLD_SETTINGS)
+STAGE_SETTINGS_global_route := $(HOLD_SETTINGS)
 
 # CLOCK TREE INPUT
 # The top's tree lands the banks' flops with its own, so it reads the routed

@@ -17,8 +17,8 @@ set_wire_rc -clock -layer M5
 set tree_buffers {BUFx12_ASAP7_75t_SL}
 set root_buffer BUFx12_ASAP7_75t_SL
 set delay_buffer BUFx4_ASAP7_75t_L      ;# one step of a balancing chain
-set step_parasitics placement
-set tolerance 6.0                       ;# ps, flat bank flop mean against the top's flop mean
+set step_parasitics none                ;# the steps below settle each one themselves
+set tolerance 3.0                       ;# ps, a bank pin or the top flops' middle against its target
 set max_steps 40                        ;# delay buffers on any one branch
 
 set_dont_use $::env(DONT_USE_CELLS)
@@ -196,69 +196,296 @@ proc report_balance {label} {
 # and each chain stops at the step that lands closest.
 set pin_target 257.0                    ;# ps, late derated at SS
 
+# The middle of the top's flop range, on one flop of each leaf net.
 proc middle {} {
-  lassign [flop_mean] low mean high
-  return [expr {($low + $high) / 2}]
+  if {![info exists ::flop_sample]} {
+    set ::flop_sample [leaf_sample [lmap inst $::clk_flops {$inst findITerm CLK}]]
+  }
+  return [sink_middle $::flop_sample]
 }
 
-proc register_root {} {
-  # The loads that the builder left on the port's net, beside the bank
-  # trunks, are the roots of the flops' tree.
-  if {[llength $::root_loads] == 0} {
-    error "the tree leaves no load on the clk port's net"
+# STEPS
+# Delay steps in front of the pins that pins_script gives until the value
+# that measure_script gives reaches the target. A step at SS adds 20 to 35
+# ps, more than the tolerance, so each step is tried as each of the step
+# cells, roughly from the fastest to the slowest (SLVT, LVT, then RVT at
+# each size), and keeps the one that lands
+# nearest the target; where none lands nearer than no step, it is taken
+# out. Returns the number of steps that stay.
+set step_cells {BUFx12_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+# Each step is legalized as soon as it is placed or resized, since the
+# legalizer moves it by several um where the banks' output buffers crowd
+# the bank edges, and that alone moved a bank pin by 8 to 34 ps in trials.
+proc settle {} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+proc swap_step {inst cell} {
+  $inst swapMaster [[ord::get_db] findMaster $cell]
+  settle
+}
+
+proc step_up {pins_script measure_script target tolerance label} {
+  set count 0
+  set ::delay_buffer [lindex $::step_cells 0]
+  for {set step 0} {$step < $::max_steps} {incr step} {
+    set before [uplevel #0 $measure_script]
+    if {$before >= $target - $tolerance} {
+      break
+    }
+    set added [add_step [uplevel #0 $pins_script] $label]
+    settle
+    set best ""
+    set best_miss [expr {$target - $before}]
+    # The cells run roughly from the fastest to the slowest, so the trials
+    # stop at the first one that overshoots.
+    foreach cell $::step_cells {
+      swap_step $added $cell
+      set after [uplevel #0 $measure_script]
+      if {abs($after - $target) < $best_miss} {
+        set best $cell
+        set best_miss [expr {abs($after - $target)}]
+        set best_after $after
+      }
+      if {$after >= $target} {
+        break
+      }
+    }
+    if {$best eq ""} {
+      remove_step $added
+      settle
+      break
+    }
+    if {$best ne $cell} {
+      swap_step $added $best
+    }
+    incr count
+    if {$best_after >= $target - $tolerance} {
+      break
+    }
   }
-  return $::root_loads
+  return $count
+}
+
+# The steps of a chain, nearest the pin first: the cells named
+# clk_balance_<label>_* that drive the pin's net and each other.
+proc chain_steps {pin label} {
+  set steps {}
+  set net [$pin getNet]
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match clk_balance_${label}_* [[$driver getInst] getName]]} {
+      return $steps
+    }
+    lappend steps [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# Once no further step lands nearer, each step of the chain is tried as each
+# of the other step cells, which moves the arrival by a few ps at a time.
+proc trim_chain {steps measure_script target} {
+  set best_miss [expr {abs([uplevel #0 $measure_script] - $target)}]
+  foreach inst $steps {
+    set kept [[$inst getMaster] getName]
+    foreach cell $::step_cells {
+      if {$cell eq $kept} {
+        continue
+      }
+      swap_step $inst $cell
+      set miss [expr {abs([uplevel #0 $measure_script] - $target)}]
+      if {$miss < $best_miss} {
+        set best_miss $miss
+        set kept $cell
+      }
+    }
+    if {[[$inst getMaster] getName] ne $kept} {
+      swap_step $inst $kept
+    }
+  }
+  return $best_miss
 }
 
 report_balance "after the tree"
-set register_chain {}
 
-# The register chain starts with one buffer, which takes the tree's load off
-# the port's net and so speeds up the bank trunks.
-lappend register_chain [add_step [register_root] registers]
+# ROOT
+# The register tree gets one root buffer of its own, which takes the tree's
+# load off the port's net and so speeds up the bank trunks. Steps of the
+# root chain later go in ahead of it, so that the nets below keep their
+# drivers and the balance made there.
+if {[llength $root_loads] == 0} {
+  error "the tree leaves no load on the clk port's net"
+}
+set delay_buffer $root_buffer
+set root_step [add_step $root_loads registers]
+set delay_buffer [lindex $step_cells 0]
+set register_net [[$root_step findITerm Y] getNet]
+
+proc chain_head {} {
+  set inst $::root_step
+  while {1} {
+    set driver [driver_of [[$inst findITerm A] getNet]]
+    if {$driver eq "NULL" || ![string match clk_balance_registers_* [[$driver getInst] getName]]} {
+      return $inst
+    }
+    set inst [$driver getInst]
+  }
+}
+
+# BRANCHES
+# The builder's tree for the top's flops is an H-tree of buffers from the
+# middle of the spine, with a second tree behind the clock gates. Its
+# branch points do not sit among their sinks: in top_002 one branch drove
+# 110 um of wire from the middle of the spine down to 135 flops at its foot,
+# which arrived 40 ps after the rest and set the flat window, the port skew
+# and the hold misses. Branches are balanced here from the leaves up: at
+# each net of the tree, every branch whose sinks' middle arrival is early of
+# the latest sibling's gets delay steps at its input until it lands within
+# the tolerance.
+set branch_tolerance 4.0                ;# ps, a branch's middle against the latest sibling's
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# A load of a clock net is a branch if its cell drives more of the tree: a
+# buffer, an inverter or a clock gate.
+proc is_branch {iterm} {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock] || ![regexp {^(BUF|INV|ICG|HB)} [$master getName]]} {
+    return 0
+  }
+  set output [output_iterm [$iterm getInst]]
+  return [expr {$output ne "NULL" && [$output getNet] ne "NULL"}]
+}
+
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# The sink pins below a load: itself if a register's clock pin, else every
+# sink of the net that its cell drives. The builder's dummy loads (clkload*,
+# inverters with open outputs) hang on the upper nets; counted as sinks they
+# made branches look 35 ps early in trials.
+proc sinks_below {iterm} {
+  if {![is_branch $iterm]} {
+    if {[[[$iterm getInst] getMaster] isSequential]} {
+      return [list $iterm]
+    }
+    return {}
+  }
+  set sinks {}
+  foreach load [clock_loads [[output_iterm [$iterm getInst]] getNet]] {
+    lappend sinks {*}[sinks_below $load]
+  }
+  return $sinks
+}
+
+# The middle of the sinks' arrivals, between the earliest and the latest.
+proc sink_middle {sinks} {
+  set arrivals {}
+  foreach sink $sinks {
+    lappend arrivals [clock_arrival [sta::find_pin [[$sink getInst] getName]/[[$sink getMTerm] getName]] ss]
+  }
+  return [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2}]
+}
+
+# One sink for each leaf net stands for it: a leaf's sinks lie within 2 ps
+# of each other, and measuring every flop made each step slow.
+proc leaf_sample {sinks} {
+  set nets {}
+  set sample {}
+  foreach sink $sinks {
+    set net [$sink getNet]
+    if {![dict exists $nets $net]} {
+      dict set nets $net 1
+      lappend sample $sink
+    }
+  }
+  return $sample
+}
+
+proc balance_net {net} {
+  set branches {}
+  set direct {}
+  foreach load [clock_loads $net] {
+    if {[is_branch $load]} {
+      balance_net [[output_iterm [$load getInst]] getNet]
+      lappend branches $load
+    } elseif {[[[$load getInst] getMaster] isSequential]} {
+      lappend direct $load
+    }
+  }
+  if {[llength $branches] == 0 || ([llength $branches] == 1 && [llength $direct] == 0)} {
+    return
+  }
+  # Flops hung on the net itself take no step; they count towards the target.
+  set target -1e9
+  if {[llength $direct] > 0} {
+    set target [sink_middle [leaf_sample $direct]]
+  }
+  set sinks {}
+  foreach load $branches {
+    set below [leaf_sample [sinks_below $load]]
+    if {[llength $below] == 0} {
+      continue
+    }
+    dict set sinks $load $below
+    set target [expr {max($target, [sink_middle $below])}]
+  }
+  # A step on one branch moves its siblings by a few ps, so a second pass
+  # takes up what the first left.
+  for {set pass 0} {$pass < 2} {incr pass} {
+    foreach load [dict keys $sinks] {
+      incr ::branch_steps [step_up [list list $load] [list sink_middle [dict get $sinks $load]] \
+        $target $::branch_tolerance branch]
+    }
+  }
+}
+
+set branch_steps 0
+balance_net $register_net
+detailed_placement
+estimate_parasitics -placement
+puts "cts: $branch_steps delay steps at the branches of the top's tree"
+report_balance "branches balanced"
+
+# BANK PINS
 foreach bank $banks {
   set pin_target [expr {max($pin_target, [bank_arrival $bank])}]
 }
 puts [format "cts: bank pins aimed at %.1f ps" $pin_target]
-
 foreach bank $banks {
-  set pin [$bank findITerm clk]
   set label [string map {/ _} [$bank getName]]
-  for {set step 0} {$step < $max_steps} {incr step} {
-    set before [bank_arrival $bank]
-    if {$before > $pin_target - $tolerance} {
-      break
-    }
-    set added [add_step [list $pin] $label]
-    set after [bank_arrival $bank]
-    if {$after > $pin_target && ($after - $pin_target) > ($pin_target - $before)} {
-      remove_step $added
-      break
-    }
-  }
+  set pin [$bank findITerm clk]
+  step_up [list list $pin] [list bank_arrival $bank] $pin_target $tolerance $label
+  set miss [trim_chain [chain_steps $pin $label] [list bank_arrival $bank] $pin_target]
+  puts [format "cts: %s clock pin %.1f ps from its target after trimming" [$bank getName] $miss]
 }
 report_balance "bank pins delayed"
 
+# ROOT CHAIN
 set pins 0.0
 foreach bank $banks {
   set pins [expr {$pins + [bank_arrival $bank]}]
 }
 set target [expr {$pins / [llength $banks] + $bank_middle}]
 puts [format "cts: top flop range centred on %.1f ps" $target]
-for {set step 0} {$step < $max_steps} {incr step} {
-  set before [middle]
-  if {$before > $target - $tolerance} {
-    break
-  }
-  set added [add_step [register_root] registers]
-  lappend register_chain $added
-  set after [middle]
-  if {$after > $target && ($after - $target) > ($target - $before)} {
-    remove_step $added
-    set register_chain [lrange $register_chain 0 end-1]
-    break
-  }
-}
+set chain [step_up {list [[chain_head] findITerm A]} middle $target $tolerance registers]
+set miss [trim_chain [chain_steps [$root_step findITerm A] registers] middle $target]
+puts [format "cts: %d steps in the register chain, %.1f ps from its target after trimming" $chain $miss]
 detailed_placement
 estimate_parasitics -placement
 set top_mean [report_balance "balanced"]
