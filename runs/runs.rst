@@ -86,3 +86,13 @@ One row a run that decided something. Slack in ps at SS unless marked, area in u
      - 0
      - 3,470
      - top_002_back_end
+   * - top_003
+     - wfvbc, ``IN_FLIGHT`` 12, ``make signoff`` from a clean clone
+     - GDS and full sign-off runs of both levels (bank SIGNOFF PASS, top SIGNOFF FAIL)
+     - -7.2 (sign-off, 2 endpoints)
+     - -0.01
+     - -1.5 (SS, 3 endpoints)
+     - 0
+     - 0
+     - 3,657
+     - top_003_balanced_tree
