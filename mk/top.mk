@@ -44,14 +44,28 @@ $(BUILD)/1_synth.odb: $(BANK_VIEW_FILES)
 # derated, and about 900 of them need 70 to 115 ps of hold delay. They need
 # more hold buffers than the tool allows by default, and the HB delay cells.
 # At the bank's 10 ps margin they still took 10.1% of the cell area. At 3 ps
-# (top_002) sign-off found 3 endpoints 6.6 ps short at FF, so the top now
-# repairs to 5 ps.
+# (top_002) sign-off found 3 endpoints 6.6 ps short at FF, and at 5 ps
+# (top_003) 3 scan endpoints 1.5 ps short at SS, where hold read 6.5 ps
+# worse on extracted wires than at global route, so the top now repairs to
+# 8 ps.
+#
+# In top_003 hold repair put a 117 ps delay cell on resp_ready, ahead of
+# its whole fan-out, with 37 ps of setup left on placement parasitics; on
+# extracted wires the path missed setup by 7.2 ps, 44 ps worse. Hold buffers
+# must now leave 60 ps of setup: in a trial on top_003's tree the delay cell
+# then went behind the response merge, and the path kept 102 ps (40 ps left
+# it 26). Setup repair at global route aims for 15 ps. In the same trials
+# the 8 ps hold margin took the hold cells from 6.8% to 8.3% of the cell
+# area after the tree; the setup margin changed them by 3 cells.
 export HOLD_BUFFER_PERCENT := 40
 export HOLD_DELAY_CELLS := 1
-export HOLD_MARGIN := 5
-HOLD_SETTINGS := HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT) HOLD_DELAY_CELLS=$(HOLD_DELAY_CELLS) HOLD_MARGIN=$(HOLD_MARGIN)
+export HOLD_MARGIN := 8
+export HOLD_SETUP_MARGIN := 60
+export GRT_SETUP_MARGIN := 15
+HOLD_SETTINGS := HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT) HOLD_DELAY_CELLS=$(HOLD_DELAY_CELLS) HOLD_MARGIN=$(HOLD_MARGIN) \
+  HOLD_SETUP_MARGIN=$(HOLD_SETUP_MARGIN)
 STAGE_SETTINGS_cts_repair := $(HOLD_SETTINGS)
-STAGE_SETTINGS_global_route := $(HOLD_SETTINGS)
+STAGE_SETTINGS_global_route := $(HOLD_SETTINGS) GRT_SETUP_MARGIN=$(GRT_SETUP_MARGIN)
 
 # CLOCK TREE INPUT
 # The top's tree lands the banks' flops with its own, so it reads the routed

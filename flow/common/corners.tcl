@@ -90,9 +90,12 @@ proc corner_slack {corner delay} {
     set slack [sta::time_sta_ui [$path_end slack]]
     set total [expr {$total + $slack}]
   }
-  set first [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -endpoint_path_count 1]
-  if {[llength $first] > 0} {
-    set worst [sta::time_sta_ui [[lindex $first 0] slack]]
+  # One path a group comes back, so the worst is the least of them.
+  foreach path_end [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -endpoint_path_count 1] {
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
   }
   return [list $worst $total [llength $paths]]
 }

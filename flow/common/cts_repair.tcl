@@ -27,6 +27,12 @@ set hold_share_limit 0.10              ;# hold buffers against standard-cell are
 # (RSZ-0060), so a level may raise the cap.
 set hold_buffer_percent [expr {[info exists ::env(HOLD_BUFFER_PERCENT)] ? $::env(HOLD_BUFFER_PERCENT) : 20}]
 
+# Setup slack, in ps, that a hold buffer must leave on every path through
+# it. Setup read up to 44 ps worse at sign-off than here on one of the top's
+# input paths (top_003), so a level may ask hold repair to keep more (0 by
+# default).
+set hold_setup_margin [expr {[info exists ::env(HOLD_SETUP_MARGIN)] ? $::env(HOLD_SETUP_MARGIN) : 0}]
+
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */SDFH*]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -69,7 +75,8 @@ set delay_cells [expr {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELA
 if {$delay_cells} {
   unset_dont_use [get_lib_cells */HB*]
 }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin \
+  -max_buffer_percent $hold_buffer_percent -verbose
 if {$delay_cells} {
   set_dont_use [get_lib_cells */HB*]
 }

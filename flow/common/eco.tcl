@@ -30,12 +30,20 @@ proc extract_and_time {spef} {
   read_constraints $::env(SDC_FILE)
 }
 
+# One path a group comes back, so the worst is the least of them. In
+# top_003 the first was the max_delay group's, and setup repair was skipped.
 proc worst {corner delay} {
-  set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -endpoint_path_count 1]
-  if {[llength $paths] == 0} {
-    return 0.0
+  set worst ""
+  foreach path_end [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -endpoint_path_count 1] {
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
   }
-  return [sta::time_sta_ui [[lindex $paths 0] slack]]
+  if {$worst eq ""} {
+    error "no timing path at corner $corner ($delay)"
+  }
+  return $worst
 }
 
 proc clean {} {

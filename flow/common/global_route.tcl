@@ -13,6 +13,11 @@ file mkdir $reports
 # SETTINGS
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 10}]
 set hold_buffer_percent [expr {[info exists ::env(HOLD_BUFFER_PERCENT)] ? $::env(HOLD_BUFFER_PERCENT) : 20}]
+# Setup slack, in ps, that setup repair aims for here and that a hold buffer
+# must leave. Setup on the top's input paths read 7 to 15 ps worse on
+# extracted wires than here (top_003), so a level may ask for more (0 by
+# default).
+set setup_margin [expr {[info exists ::env(GRT_SETUP_MARGIN)] ? $::env(GRT_SETUP_MARGIN) : 0}]
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */SDFH*]
 
@@ -151,7 +156,7 @@ close $out
 # enable is free during hold repair, as after the tree.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 # The HB delay cells fall under the platform's *xp* bar, but they give a
 # hold path its delay in far less area than chains of buffers. A level that
@@ -160,7 +165,8 @@ set delay_cells [expr {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELA
 if {$delay_cells} {
   unset_dont_use [get_lib_cells */HB*]
 }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+  -max_buffer_percent $hold_buffer_percent
 if {$delay_cells} {
   set_dont_use [get_lib_cells */HB*]
 }

@@ -490,6 +490,31 @@ detailed_placement
 estimate_parasitics -placement
 set top_mean [report_balance "balanced"]
 
+# FIXED IN PLACE
+# Every buffer and inverter that drives a clock net stays where the balance
+# left it. In top_003 hold repair and the repair at global route crowded the
+# bank edges, the legalizer moved u_bank1's four delay steps by up to 16 um
+# apart, and its clock pin came 69 ps later at sign-off than here. FIRM
+# cells are not moved by later legalization.
+set fixed 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set name [$inst getName]
+  if {[[$output getNet] getSigType] eq "CLOCK" || [string match clk_balance_* $name] \
+      || [string match clk_trunk_* $name] || [string match clkbuf_* $name] || [string match delaybuf_* $name]} {
+    $inst setPlacementStatus FIRM
+    incr fixed
+  }
+}
+puts "cts: $fixed clock buffers fixed in place"
+
 # REPORTS
 set clock_report $reports/4_1_cts_clock.rpt
 file delete $clock_report
