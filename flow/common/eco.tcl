@@ -97,6 +97,10 @@ set setup_swaps [changed $before]
 # HOLD
 # A cell on a short path goes one flavour slower (SLVT to LVT to RVT) where
 # its own setup slack can spare it. Hold misses left by routing are a few ps.
+# A scan path from QN straight to the next flop's SI has no cell between
+# them, so the launching flop itself is a candidate too, where both its
+# output and its data inputs can spare the setup (top_003: three such
+# paths 1.5 ps short at SS).
 set hold_setup_reserve 25              ;# ps of setup slack a swapped cell must keep
 proc slower_master {name} {
   if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> stem flavour]} {
@@ -145,15 +149,30 @@ for {set pass 0} {$pass < 40} {incr pass} {
         break
       }
       set inst [$driver getInst]
-      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match ICG* [$master getName]]} {
         break
       }
-      set slower [slower_master [[$inst getMaster] getName]]
+      set sequential [$master isSequential]
+      set slower [slower_master [$master getName]]
       set spare [get_property [get_pins [$inst getName]/[[$driver getMTerm] getName]] slack_max]
+      if {$sequential} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] in {D SI}} {
+            set input_spare [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+            if {$input_spare ne "INF" && $spare ne "INF" && $input_spare < $spare} {
+              set spare $input_spare
+            }
+          }
+        }
+      }
       if {$slower ne "" && $slower ne "NULL" && $spare ne "INF" && $spare >= $hold_setup_reserve} {
         if {$best eq "" || $spare > [lindex $best 0]} {
           set best [list $spare $inst $slower]
         }
+      }
+      if {$sequential} {
+        break
       }
       set next NULL
       foreach iterm [$inst getITerms] {
