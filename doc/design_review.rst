@@ -51,7 +51,7 @@ The plan was reviewed by working concrete request sequences, floorplan figures a
      - The clock targets left no room for on-chip variation. Sinks at 480 to 580 ps nominal land at 504 to 609 ps with the 5% derate, past the 595 ps limit.
      - serious
      - Targets are judged on late derated arrivals. Sinks are aimed at 470 to 555 ps nominal, with window budgets of 50 ps in the bank, 30 ps in the top and 5 ps for the SRAM offset.
-     - Clock report at every flop and SRAM clock pin, flat, at every corner. The bank alone was reported on its sign-off parasitics in bank_004 (226.8 to 278.1 ps late nominal at SS). Flat on the routed top (top_002): 468.5 to 583.7 ps late derated at SS, within the 595 ps limit, and a window of 115.2 ps, which misses the 100 ps limit. With the top's tree balanced branch by branch (top_003) the top's own flops span 56.3 ps flat, but one bank's clock pin came 38 ps late after legalization moved its delay steps: 477.1 to 605.7 ps, a window of 128.6 ps, both missed (listed in the pending list)
+     - Clock report at every flop and SRAM clock pin, flat, at every corner. The bank alone was reported on its sign-off parasitics in bank_004 (226.8 to 278.1 ps late nominal at SS). Flat on the routed top (top_002): 468.5 to 583.7 ps late derated at SS, within the 595 ps limit, and a window of 115.2 ps, which misses the 100 ps limit. With the top's tree balanced branch by branch (top_003) the top's own flops span 56.3 ps flat, but one bank's clock pin came 38 ps late after legalization moved its delay steps: 477.1 to 605.7 ps, a window of 128.6 ps, both missed. With the tree's buffers fixed in place after balancing (top_004): 477.9 to 542.7 ps and a window of 64.8 ps, both met. The bank's own range and SRAM offset against the plan stay in the pending list
    * - R9
      - The bottom and top edge pins did not fit the spine. The bottom edge's 867 pins need 83 um on M5 alone.
      - serious

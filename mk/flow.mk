@@ -148,11 +148,12 @@ COMMON_TCL := flow/common/open.tcl flow/common/constraints.tcl flow/common/corne
 SDC_SHIFT := constraints/$(LEVEL).shift.sdc
 VIEWS := $(BUILD)/views
 
-.PHONY: cts cts-repair grt route antenna eco fill final gds views scan-shift
+.PHONY: cts cts-repair grt route route-repair antenna eco fill final gds views scan-shift
 cts: $(BUILD)/4_1_cts.odb
 cts-repair: $(BUILD)/4_2_cts_repair.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
+route-repair: $(BUILD)/5_2_route_repair.odb
 antenna: $(BUILD)/5_3_antenna.odb
 eco: $(BUILD)/5_3_eco.odb
 fill: $(BUILD)/5_4_fill.odb
@@ -185,8 +186,15 @@ $(eval $(call stage_rule,global_route,$(BUILD)/4_2_cts_repair.odb,$(BUILD)/5_1_g
 # DETAILED ROUTE
 $(eval $(call stage_rule,detail_route,$(BUILD)/5_1_grt.odb,$(BUILD)/5_2_route.odb))
 
+# ROUTE REPAIR
+# The nets of any violation that the detailed router leaves are routed again,
+# each try in a session of its own (route_repair_run.tcl).
+STAGE_INPUTS_route_repair := $(REPORTS)/5_2_route_drc.rpt flow/common/route_repair_run.tcl
+$(REPORTS)/5_2_route_drc.rpt: $(BUILD)/5_2_route.odb
+$(eval $(call stage_rule,route_repair,$(BUILD)/5_2_route.odb,$(BUILD)/5_2_route_repair.odb))
+
 # ANTENNA
-$(eval $(call stage_rule,antenna,$(BUILD)/5_2_route.odb,$(BUILD)/5_3_antenna.odb))
+$(eval $(call stage_rule,antenna,$(BUILD)/5_2_route_repair.odb,$(BUILD)/5_3_antenna.odb))
 
 # ECO
 # Setup repair on extracted parasitics by threshold-voltage swaps, which

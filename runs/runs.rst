@@ -96,3 +96,13 @@ One row a run that decided something. Slack in ps at SS unless marked, area in u
      - 0
      - 3,657
      - top_003_balanced_tree
+   * - top_004
+     - wfvbc, ``IN_FLIGHT`` 12
+     - GDS and full sign-off run (SIGNOFF FAIL on routing: 2 M6 shorts against the bank abstract)
+     - +60.1 (sign-off)
+     - 0
+     - +1.4 (FF)
+     - 0
+     - 2
+     - 3,725
+     - top_004_fixed_clock_steps

@@ -4,34 +4,34 @@ Whitefish-VBC is the snapshot-aware extent-map cache of a storage DPU. It maps a
 
 ![Routed bank partition](doc/images/wfvbc_bank_route.png)
 
-![Routed top, run top_003](doc/images/wfvbc_route.png)
+![Routed top, run top_004](doc/images/wfvbc_route.png)
 
 ## Targets and results
 
-The RTL is frozen at commit 717a741. The bank's figures come from run bank_004 (scripts of commit b310154) and its sign-off run, which passes. The top's figures come from run top_003: `make signoff` on a clean clone at commit 8813c90, which rebuilt the bank byte for byte as in bank_004 and built the top from synthesis to GDS, then ran the sign-off command on both levels and the project's own checks (bank SIGNOFF PASS; top SIGNOFF FAIL on slack and record, its former slew and port-skew misses closed). The runs are described in `runs/`.
+The RTL is frozen at commit 717a741. The bank's figures come from run bank_004 (scripts of commit b310154) and its sign-off run, which passes. The top's figures come from run top_004 (scripts of commit a667562): the top from its tree to GDS on the routed bank, the sign-off command on both levels and the project's own checks (bank SIGNOFF PASS again; top SIGNOFF FAIL on routing only: two M6 shorts of one net against the bank's abstract, with DRC and LVS passing). With the same scripts the bank's stages gave the same databases byte for byte as bank_004. The runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.111 ns | bank +15.1 ps (sign-off); top -7.2 ps, 2 endpoints (sign-off); flat across both levels -15.4 ps, 4 endpoints | bank_004, top_003 |
-| Hold at every corner, 8 ps uncertainty | 0 ps slack | bank +4.2 ps at FF, +11.1 ps at SS (sign-off); top -1.5 ps at SS, 3 endpoints, +0.1 ps at FF (sign-off) | bank_004, top_003 |
-| Ring clock 100 MHz, scan shift 100 MHz | 10 ns | bank shift +7.7 ns setup, +4.2 ps hold; top shift setup +5.6 ns, shift hold -1.5 ps at SS (same 3 endpoints) | bank_004, top_003 |
-| Port budgets (request 500 ps, response 445 ps, bus 555 ps, ring 4 ns) | as listed | bank: sign-off sdc and constrained checks pass; top: sign-off sdc and constrained checks pass | bank_004, top_003 |
-| Insertion delay at every flop and SRAM clock pin | at most 595 ps | bank alone 238 to 292 ps late derated at SS from its clk pin; flat 477.1 to 605.7 ps (miss: one bank's clock pin 38 ps late) | bank_004, top_003 |
-| Skew across both levels | at most 100 ps | bank alone: flops 32.4 ps, all sinks 54 ps; flat 128.6 ps (miss), the top's own flops 56.3 ps; top port skew within its limit (sign-off) | bank_004, top_003 |
-| Hold buffers | under 10% of cell area | bank 2,921 cells, 6.1%; top 2,574 cells (HB delay cells and buffers), 7.2% | bank_004, top_003 |
-| SLVT share | at most 32% of cells | bank 27.2%; top 19.6%; whole block 25.9% | bank_004, top_003 |
+| Main clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.111 ns | bank +15.1 ps (sign-off); top +60.1 ps (sign-off); flat across both levels +15.1 ps | bank_004, top_004 |
+| Hold at every corner, 8 ps uncertainty | 0 ps slack | bank +4.2 ps at FF, +11.1 ps at SS (sign-off); top +1.4 ps at FF, +11.2 ps at SS (sign-off); flat +1.4 ps at FF, +11.2 ps at SS | bank_004, top_004 |
+| Ring clock 100 MHz, scan shift 100 MHz | 10 ns | bank shift +7.7 ns setup, +4.2 ps hold; top shift setup +5.6 ns, shift hold +1.4 ps at FF | bank_004, top_004 |
+| Port budgets (request 500 ps, response 445 ps, bus 555 ps, ring 4 ns) | as listed | bank: sign-off sdc and constrained checks pass; top: sign-off sdc and constrained checks pass | bank_004, top_004 |
+| Insertion delay at every flop and SRAM clock pin | at most 595 ps | bank alone 238 to 292 ps late derated at SS from its clk pin; flat 477.9 to 542.7 ps | bank_004, top_004 |
+| Skew across both levels | at most 100 ps | bank alone: flops 32.4 ps, all sinks 54 ps; flat 64.8 ps, the top's own flops 53.8 ps; top port skew 25.7 ps against 55.6 ps (sign-off) | bank_004, top_004 |
+| Hold buffers | under 10% of cell area | bank 2,921 cells, 6.1%; top 3,236 cells (HB delay cells and buffers), 8.87% | bank_004, top_004 |
+| SLVT share | at most 32% of cells | bank 27.2%; top 19.0%; whole block 25.8% | bank_004, top_004 |
 | Partition utilization at start | 53% | 53.0% | bank_004 |
 | Plain channels between partitions | at most 10 um | 5.04 um | top_001 |
-| Static IR drop per rail (bank 1.0%, top 2.0%) | 3% in total | bank 0.49% (3.4 mV); top 1.78% (12.5 mV), with each bank's own power (sign-off) | bank_004, top_003 |
+| Static IR drop per rail (bank 1.0%, top 2.0%) | 3% in total | bank 0.49% (3.4 mV); top 1.77% (12.4 mV), with each bank's own power (sign-off) | bank_004, top_004 |
 | Accepts per 1,000 cycles (workload run) | at least 990 | 1,000 | bench, `workload` |
 | Head-hit latency | at most 10 cycles | 9 cycles | bench, `latency` |
 | Mutants caught (top draw, bank draw) | 85% of 30, 70% of 20 | bank 29/30 and 19/20 in its sign-off run; top 29/30 and 19/20 | bank_004, bench |
 | RTL coverage | 90% lines and branches | 99.8% lines, 97.9% branches (bank sign-off run) | bank_004 |
-| Placed cells (planned 113,000) | estimate | bank 24,903 each routed; top 19,686; whole block 119,298 | bank_004, top_003 |
+| Placed cells (planned 113,000) | estimate | bank 24,903 each routed; top 20,348; whole block 119,960 | bank_004, top_004 |
 
 ## Status
 
-The bank (`wfvbc_bank`) is signed off: its full sign-off run on the routed database says SIGNOFF PASS (bank_004), and `make signoff` from a clean clone rebuilt it byte for byte and passed again, record included (top_003). The top (`wfvbc`) is routed to GDS from committed files with 0 routing violations; its full sign-off run passes DRC, LVS, routing, electrical, clocks, IR drop, the gate-level bench, mutants and levels, and fails on slack (setup -7.2 ps, hold -1.5 ps, 5 endpoints) and the missing record row (top_003). The `electrical` and `clocks` checks show FAIL only because their old pending rows had nothing left to fail; the rows are removed.
+The bank (`wfvbc_bank`) is signed off: its full sign-off run on the routed database says SIGNOFF PASS (bank_004), `make signoff` from a clean clone rebuilt it byte for byte and passed again (top_003), and its run was repeated at commit a667562 with the same result (top_004). The top (`wfvbc`) is routed to GDS from committed files; its full sign-off run (top_004) passes slack in both modes at every corner, clocks, DRC, LVS, IR drop, electrical, the gate-level bench, mutants and levels, and fails on routing only: the detailed router left two M6 shorts of one net (u_bank0's `scan_out[0]` to its output buffer) 36 nm inside the bank's abstract, which the merged GDS does not show as DRC. The top is therefore not signed off yet, and its record row waits for a passing run.
 
 Closed:
 - the interface specification, the specification, the design review table, and the reference model with its tests (48 pass);
@@ -39,16 +39,17 @@ Closed:
 - the complete RTL at full size, frozen at commit 717a741;
 - the testbench: all runs pass at RTL and, from random starts, on the bank's synthesized and final netlists; coverage and mutants run in CI;
 - the bank: scan (six chains), clock tree with the SRAMs on the register tree, routing, ECO, GDS, the hand-off views (LEF, Liberty at SS, TT and FF each from a session of its own, netlist, SPEF, SDC, GDS) and SIGNOFF PASS;
-- the top: scan stitching of its eight chains, the whole-block scan shift simulation (passes on both final netlists), its tree with bank trunks and branch balancing, buffers at every bank output (the 218 slew misses of top_002 are gone), and the port skew;
-- `make signoff` has run from a clean clone to the end (top_003);
-- flat timing reads full parasitics on every driver that has a load; the 1,715 unannotated drivers of top_002 were all open outputs.
+- the top: scan stitching of its eight chains, the whole-block scan shift simulation (passes on both final netlists), its tree with bank trunks, branch balancing and its buffers fixed in place after the tree, buffers at every bank output, hold repair that leaves 60 ps of setup, and an ECO that swaps threshold voltages, launching flops included;
+- the top's timing: sign-off slack met (setup +60.1 ps, hold +1.4 ps at FF), and flat timing across both levels met in both modes at SS and FF (top_004);
+- the flat clock: insertion 477.9 to 542.7 ps late derated at SS (limit 595 ps) and a window of 64.8 ps across both levels (limit 100 ps) (top_004);
+- `make signoff` has run from a clean clone to the end (top_003).
 
 Open:
-- the top's slack: setup -7.2 ps at SS on `resp_ready` into `u_dispatch/credit` (2 endpoints), hold -1.5 ps at SS on 3 scan paths in `u_dispatch`; the Vt-only ECO found no swap, and a routed ECO that adds cells has not yet worked here;
-- no row in `runs/signoff.csv` for the top until its slack is met;
-- the flat clock: window 128.6 ps against 100 ps and the latest sink at 605.7 ps against 595 ps. The top's flops span 56.3 ps, but u_bank1's clock pin came 38 ps later than the tree left it, because hold repair and the repair at global route crowded the bank edge and the legalizer moved that pin's delay steps by up to 16 um. The steps are to be fixed in place after the tree; that needs a new top run;
-- flat timing: setup -15.4 ps at SS in func (4 endpoints) and the 3 hold endpoints above;
+- the top's routing check: 2 M6 shorts against u_bank0's abstract (`wfvbc:routing` in `signoff/pending`). A repair stage that takes the net's wires off and routes it again was tried; the router then found no access point for three untouched flop pins (DRT-1231), and with those nets taken off too its third try was still converging (14 violations) when this status was written. It is not part of the flow yet;
+- no row in `runs/signoff.csv` for the top until its run passes;
+- the top's own flops span 456.3 to 507.5 ps late nominal at SS, 13.7 ps early of the plan's 470 ps at the low end (the flat limits above are met);
 - the bank's SRAM clock pins land 22 ps early to 32 ps late of its flops (plan: 5 ps), and its sinks span 226.8 to 278.1 ps late nominal against the plan's 240 to 290 ps (`signoff/pending`). The delay steps at the SRAM pins are about 40 ps, too coarse to do better;
+- the top's detailed route took 130 minutes in top_004 (66 in top_003), with about 600 more hold cells;
 - four mutants survive. Two change only which free index the allocator hands out, one flips a spare tag bit, and one adds pool reads that no output uses. The specification leaves all four unobservable at the ports;
 - the top's tree step takes 23 minutes, most of it in trials of its delay steps;
 - `flow/wfvbc/place.tcl` and `flow/wfvbc_bank/place.tcl` share their repair section; the top's adds bank output buffers and a wire-length cut.
