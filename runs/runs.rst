@@ -98,11 +98,11 @@ One row a run that decided something. Slack in ps at SS unless marked, area in u
      - top_003_balanced_tree
    * - top_004
      - wfvbc, ``IN_FLIGHT`` 12
-     - GDS and full sign-off run (SIGNOFF FAIL on routing: 2 M6 shorts against the bank abstract)
-     - +60.1 (sign-off)
+     - GDS and full sign-off run, SIGNOFF PASS after the route repair stage (the first run failed on 2 M6 shorts against the bank abstract)
+     - +60.5 (sign-off)
      - 0
-     - +1.4 (FF)
+     - +1.5 (FF)
      - 0
-     - 2
+     - 0
      - 3,725
      - top_004_fixed_clock_steps

@@ -1,4 +1,22 @@
 name,figure,value
+wfvbc,bench_accepts_per_kcycle,1000
+wfvbc,bench_cycles,72899
+wfvbc,bench_head_latency_cycles,9
+wfvbc,bench_window_end_ns,5556
+wfvbc,bench_window_start_ns,1112
+wfvbc,cell_area_um2,3724.58
+wfvbc,core_area_um2,74293.1
+wfvbc,die_area_um2,75475.6
+wfvbc,excepted_endpoints,476
+wfvbc,exceptions,26
+wfvbc,hold_slack_ns,0.001503
+wfvbc,max_delays_ns,11.111
+wfvbc,period_ns,1.111
+wfvbc,power_mw,154.263
+wfvbc,setup_slack_ns,0.060504
+wfvbc,synth_cells,11671
+wfvbc,timed_endpoints,23470
+wfvbc,wire_length_um,377002
 wfvbc_bank,bench_accepts_per_kcycle,1000
 wfvbc_bank,bench_cycles,72899
 wfvbc_bank,bench_head_latency_cycles,9

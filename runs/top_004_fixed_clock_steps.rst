@@ -69,6 +69,21 @@ The levels item failed because this build's bank sign-off folder had been copied
 
 The two shorts lie on the net from u_bank0's ``scan_out[0]`` to its output buffer, 36 nm inside the bank's abstract on M6; the merged GDS passes the kit's DRC and the layout passes LVS, so they touch only the abstract's blanket obstruction. A route repair stage was tried: a session that takes the net's wires off, routes it again incrementally, and takes off the wires of any net whose pin the router then finds no access point for (DRT-1231, two untouched flops in the first try and one more in the second). The third try started with about 500 violations around the three nets and reached 0 (``flow/common/route_repair.tcl``, now a stage of the flow between detailed route and the antenna check). The stages after it were run again on the repaired route; the ECO again swapped three launching flops (SS setup +56.5 ps, SS hold +10.3 ps, FF hold +1.5 ps on its extraction).
 
+Sign-off after the route repair
+-------------------------------
+
+The full run, ``signoff run signoff/wfvbc.toml -j 8 --record``, with the routing and record rows taken off the pending list:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 (setup +60.5 ps at SS, resp_ready to u_dispatch/credit[2][3]; hold +10.3 ps at SS, +1.5 ps at FF)
+   PASS  routing      6 of 6 (router_violations 0)
+   PASS  drc (0 violations), lvs, ir (1.78%, 12.5 mV), clocks (port skew 28.1 ps), electrical, gatesim, mutants, levels, and the rest
+   SIGNOFF PASS wfvbc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures are recorded in ``runs/signoff.csv``. The project's own checks on the repaired top: the flat clock 477.7 to 542.6 ps late derated at SS, a window of 64.9 ps (both met); the top's own flops 458.1 to 508.8 ps late nominal at SS against the plan's 470 to 555 ps (pending list); the bank's two plan items as in bank_004.
+
+
 The project's own checks on these results:
 
 .. code-block:: text

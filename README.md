@@ -8,21 +8,21 @@ Whitefish-VBC is the snapshot-aware extent-map cache of a storage DPU. It maps a
 
 ## Targets and results
 
-The RTL is frozen at commit 717a741. The bank's figures come from run bank_004 (scripts of commit b310154) and its sign-off run, which passes. The top's figures come from run top_004 (scripts of commit a667562): the top from its tree to GDS on the routed bank, the sign-off command on both levels and the project's own checks (bank SIGNOFF PASS again; top SIGNOFF FAIL on routing only: two M6 shorts of one net against the bank's abstract, with DRC and LVS passing). With the same scripts the bank's stages gave the same databases byte for byte as bank_004. The runs are described in `runs/`.
+The RTL is frozen at commit 717a741. The bank's figures come from run bank_004 (scripts of commit b310154) and its sign-off run, which passes. The top's figures come from run top_004 (scripts of commit 6256a30): the top from its tree to GDS on the routed bank, with the route repair stage, then the sign-off command on both levels and the project's own checks. Both levels say SIGNOFF PASS. With the same scripts the bank's stages gave the same databases byte for byte as bank_004. The runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.111 ns | bank +15.1 ps (sign-off); top +60.1 ps (sign-off); flat across both levels +15.1 ps | bank_004, top_004 |
-| Hold at every corner, 8 ps uncertainty | 0 ps slack | bank +4.2 ps at FF, +11.1 ps at SS (sign-off); top +1.4 ps at FF, +11.2 ps at SS (sign-off); flat +1.4 ps at FF, +11.2 ps at SS | bank_004, top_004 |
-| Ring clock 100 MHz, scan shift 100 MHz | 10 ns | bank shift +7.7 ns setup, +4.2 ps hold; top shift setup +5.6 ns, shift hold +1.4 ps at FF | bank_004, top_004 |
+| Main clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.111 ns | bank +15.1 ps (sign-off); top +60.5 ps (sign-off); flat across both levels +15.1 ps | bank_004, top_004 |
+| Hold at every corner, 8 ps uncertainty | 0 ps slack | bank +4.2 ps at FF, +11.1 ps at SS (sign-off); top +1.5 ps at FF, +10.3 ps at SS (sign-off); flat +1.5 ps at FF, +10.3 ps at SS | bank_004, top_004 |
+| Ring clock 100 MHz, scan shift 100 MHz | 10 ns | bank shift +7.7 ns setup, +4.2 ps hold; top shift setup +5.6 ns, shift hold +1.5 ps at FF | bank_004, top_004 |
 | Port budgets (request 500 ps, response 445 ps, bus 555 ps, ring 4 ns) | as listed | bank: sign-off sdc and constrained checks pass; top: sign-off sdc and constrained checks pass | bank_004, top_004 |
-| Insertion delay at every flop and SRAM clock pin | at most 595 ps | bank alone 238 to 292 ps late derated at SS from its clk pin; flat 477.9 to 542.7 ps | bank_004, top_004 |
-| Skew across both levels | at most 100 ps | bank alone: flops 32.4 ps, all sinks 54 ps; flat 64.8 ps, the top's own flops 53.8 ps; top port skew 25.7 ps against 55.6 ps (sign-off) | bank_004, top_004 |
+| Insertion delay at every flop and SRAM clock pin | at most 595 ps | bank alone 238 to 292 ps late derated at SS from its clk pin; flat 477.7 to 542.6 ps | bank_004, top_004 |
+| Skew across both levels | at most 100 ps | bank alone: flops 32.4 ps, all sinks 54 ps; flat 64.9 ps; top port skew 28.1 ps against 55.6 ps (sign-off) | bank_004, top_004 |
 | Hold buffers | under 10% of cell area | bank 2,921 cells, 6.1%; top 3,236 cells (HB delay cells and buffers), 8.87% | bank_004, top_004 |
 | SLVT share | at most 32% of cells | bank 27.2%; top 19.0%; whole block 25.8% | bank_004, top_004 |
 | Partition utilization at start | 53% | 53.0% | bank_004 |
 | Plain channels between partitions | at most 10 um | 5.04 um | top_001 |
-| Static IR drop per rail (bank 1.0%, top 2.0%) | 3% in total | bank 0.49% (3.4 mV); top 1.77% (12.4 mV), with each bank's own power (sign-off) | bank_004, top_004 |
+| Static IR drop per rail (bank 1.0%, top 2.0%) | 3% in total | bank 0.49% (3.4 mV); top 1.78% (12.5 mV), with each bank's own power (sign-off) | bank_004, top_004 |
 | Accepts per 1,000 cycles (workload run) | at least 990 | 1,000 | bench, `workload` |
 | Head-hit latency | at most 10 cycles | 9 cycles | bench, `latency` |
 | Mutants caught (top draw, bank draw) | 85% of 30, 70% of 20 | bank 29/30 and 19/20 in its sign-off run; top 29/30 and 19/20 | bank_004, bench |
@@ -31,7 +31,7 @@ The RTL is frozen at commit 717a741. The bank's figures come from run bank_004 (
 
 ## Status
 
-The bank (`wfvbc_bank`) is signed off: its full sign-off run on the routed database says SIGNOFF PASS (bank_004), `make signoff` from a clean clone rebuilt it byte for byte and passed again (top_003), and its run was repeated at commit a667562 with the same result (top_004). The top (`wfvbc`) is routed to GDS from committed files; its full sign-off run (top_004) passes slack in both modes at every corner, clocks, DRC, LVS, IR drop, electrical, the gate-level bench, mutants and levels, and fails on routing only: the detailed router left two M6 shorts of one net (u_bank0's `scan_out[0]` to its output buffer) 36 nm inside the bank's abstract, which the merged GDS does not show as DRC. The top is therefore not signed off yet, and its record row waits for a passing run.
+The bank (`wfvbc_bank`) is signed off: its full sign-off run on the routed database says SIGNOFF PASS (bank_004), `make signoff` from a clean clone rebuilt it byte for byte and passed again (top_003), and its run was repeated at commit a667562 with the same result (top_004). The top (`wfvbc`) is signed off: its full sign-off run on the routed database (top_004, recorded in `runs/signoff.csv`) says SIGNOFF PASS, with slack met in both modes at every corner, clocks, routing, DRC, LVS, IR drop, electrical, the gate-level bench, mutants and levels. The detailed router had left two M6 shorts of one net against u_bank0's abstract; the route repair stage rerouted it.
 
 Closed:
 - the interface specification, the specification, the design review table, and the reference model with its tests (48 pass);
@@ -40,14 +40,15 @@ Closed:
 - the testbench: all runs pass at RTL and, from random starts, on the bank's synthesized and final netlists; coverage and mutants run in CI;
 - the bank: scan (six chains), clock tree with the SRAMs on the register tree, routing, ECO, GDS, the hand-off views (LEF, Liberty at SS, TT and FF each from a session of its own, netlist, SPEF, SDC, GDS) and SIGNOFF PASS;
 - the top: scan stitching of its eight chains, the whole-block scan shift simulation (passes on both final netlists), its tree with bank trunks, branch balancing and its buffers fixed in place after the tree, buffers at every bank output, hold repair that leaves 60 ps of setup, and an ECO that swaps threshold voltages, launching flops included;
-- the top's timing: sign-off slack met (setup +60.1 ps, hold +1.4 ps at FF), and flat timing across both levels met in both modes at SS and FF (top_004);
-- the flat clock: insertion 477.9 to 542.7 ps late derated at SS (limit 595 ps) and a window of 64.8 ps across both levels (limit 100 ps) (top_004);
-- `make signoff` has run from a clean clone to the end (top_003).
+- the top's timing: sign-off slack met (setup +60.5 ps, hold +1.5 ps at FF), and flat timing across both levels met in both modes at SS and FF (top_004);
+- the flat clock: insertion 477.7 to 542.6 ps late derated at SS (limit 595 ps) and a window of 64.9 ps across both levels (limit 100 ps) (top_004);
+- the top's routing: the route repair stage reroutes the nets of any violation that the detailed router leaves (two M6 shorts in top_004, 0 after its third try);
+- `make signoff` has run from a clean clone to the end (top_003); the top of top_004 was built in a working build with the committed scripts, not yet from a clean clone.
 
 Open:
-- the top's routing check: 2 M6 shorts against u_bank0's abstract (`wfvbc:routing` in `signoff/pending`). A repair stage that takes the net's wires off and routes it again was tried; the router then found no access point for three untouched flop pins (DRT-1231), and with those nets taken off too its third try was still converging (14 violations) when this status was written. It is not part of the flow yet;
-- no row in `runs/signoff.csv` for the top until its run passes;
-- the top's own flops span 456.3 to 507.5 ps late nominal at SS, 13.7 ps early of the plan's 470 ps at the low end (the flat limits above are met);
+- `make signoff` from a clean clone with the scripts of top_004 has not been run; it takes about five hours;
+- the route repair stage took three tries and about 40 minutes, since the router finds no access point for some untouched pins once a net is taken up (DRT-1231);
+- the top's own flops span 458.1 to 508.8 ps late nominal at SS, 11.9 ps early of the plan's 470 ps at the low end (the flat limits above are met);
 - the bank's SRAM clock pins land 22 ps early to 32 ps late of its flops (plan: 5 ps), and its sinks span 226.8 to 278.1 ps late nominal against the plan's 240 to 290 ps (`signoff/pending`). The delay steps at the SRAM pins are about 40 ps, too coarse to do better;
 - the top's detailed route took 130 minutes in top_004 (66 in top_003), with about 600 more hold cells;
 - four mutants survive. Two change only which free index the allocator hands out, one flips a spare tag bit, and one adds pool reads that no output uses. The specification leaves all four unobservable at the ports;
