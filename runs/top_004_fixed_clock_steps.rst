@@ -81,7 +81,7 @@ The full run, ``signoff run signoff/wfvbc.toml -j 8 --record``, with the routing
    PASS  drc (0 violations), lvs, ir (1.78%, 12.5 mV), clocks (port skew 28.1 ps), electrical, gatesim, mutants, levels, and the rest
    SIGNOFF PASS wfvbc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Its figures are recorded in ``runs/signoff.csv``. The project's own checks on the repaired top: the flat clock 477.7 to 542.6 ps late derated at SS, a window of 64.9 ps (both met); the top's own flops 458.1 to 508.8 ps late nominal at SS against the plan's 470 to 555 ps (pending list); the bank's two plan items as in bank_004.
+Its figures are recorded in ``runs/signoff.csv``. The project's own checks on the repaired top: flat timing passes in both modes at SS and FF (setup +15.1 ps, hold +10.3 ps at SS and +1.5 ps at FF); the flat clock 477.7 to 542.6 ps late derated at SS, a window of 64.9 ps (both met); the top's own flops 458.1 to 508.8 ps late nominal at SS against the plan's 470 to 555 ps (pending list); the bank's two plan items as in bank_004.
 
 
 The project's own checks on these results:
