@@ -433,6 +433,8 @@ The bank is about 100 um wide and 136 um tall. We draw it as placed on the left 
 
 The bank's area is 13,600 um². The eight SRAMs take 4 x 16.72 x 21.6 + 4 x 16.72 x 42.0 = 4,254 um², which leaves about 9,350 um² for cells. At the starting utilization of 53% that is about 4,950 um² of cells, or about 0.2 um² a cell for 25,000 placed cells. The 2 um gaps between SRAMs are covered by placement blockage, and no plain channel is wider than 10 um.
 
+The outline is frozen at 102.33 x 136.08 um (13,925 um²). The height is the SRAM column, a core of 133.38 um (494 rows of 270 nm) with five rows at each end. The width is the core that gave 53.0% utilization to the netlist at RTL freeze (2,826 um² of cells and 4,254 um² of SRAMs in 100.17 x 133.38 um), with 20 sites at each side. The floorplan keeps these figures for any later netlist and reports the utilization that it gives.
+
 Top floorplan
 ~~~~~~~~~~~~~
 
@@ -442,6 +444,8 @@ The top is about 262 um wide and 280 um tall.
 * The two partitions of each column are 5 um apart. Height: 136 + 5 + 136 = 277 um plus margins. Width: 100 + 60 + 100 = 260 um plus margins.
 * The spine is about 60 um wide. The port logic, the response FIFOs and the ring node are at its foot, pass-through stage 1 near the foot and stage 2 near the head.
 * The top routes signals on M1 to M7. M8 and M9 carry its grid, which joins the partitions' M6 pins.
+
+The outline is frozen at 268.272 x 281.34 um (75,476 um²). Across, it holds a 2 um edge, a bank, the 59.508 um spine, the other bank and a 2 um edge, on the 54 nm site grid. Up, it holds a 2.112 um edge, a bank, the 5 um channel rounded up to the 192 nm track period, the upper bank and a 2 um edge, on the 270 nm rows. The floorplan stops if the banks or the pin count would move it.
 
 Every top port lies on the bottom or the top edge, within the spine's width, on M5 and M7 at two tracks or more apart.
 

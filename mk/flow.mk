@@ -28,9 +28,11 @@ DESIGN_JSON := designs/$(LEVEL).json
 RTL = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 SDC_FUNC := constraints/$(LEVEL).func.sdc
 
-# A level may carry its own scan swap or placement script.
+# A level may carry its own scan swap script, and buffers of its own at
+# placement.
 SCAN_SCRIPT := $(firstword $(wildcard $(LEVEL_FLOW)/scan_swap.tcl) flow/common/scan_swap.tcl)
-PLACE_SCRIPT := $(firstword $(wildcard $(LEVEL_FLOW)/place.tcl) flow/common/place.tcl)
+PLACE_SCRIPT := flow/common/place.tcl
+PLACE_BUFFERS_TCL := $(wildcard $(LEVEL_FLOW)/place_buffers.tcl)
 
 STAGE_ENV := ORFS_VARS=$(ORFS_VARS) FLOW_DIR=flow REPORT_DIR=$(REPORTS)
 RUN_OPENROAD := $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
@@ -117,10 +119,10 @@ $(BUILD)/3_2_scan_stitch.odb: $(STAMPS)/scan_stitch.sha $(BUILD)/3_1_global_plac
 endif
 
 $(STAMPS)/place.sha: $(PLACE_INPUT) FORCE
-	$(call content_stamp,$< $(SDC_FUNC) $(PLACE_SCRIPT) flow/common/open.tcl flow/common/constraints.tcl flow/common/cell_report.tcl flow/common/picture.tcl,)
+	$(call content_stamp,$< $(SDC_FUNC) $(PLACE_SCRIPT) $(PLACE_BUFFERS_TCL) flow/common/open.tcl flow/common/constraints.tcl flow/common/cell_report.tcl flow/common/picture.tcl,)
 
 $(BUILD)/3_place.odb: $(STAMPS)/place.sha $(PLACE_INPUT)
-	$(call logged,3_place,INPUT_DB=$(PLACE_INPUT) OUTPUT_DB=$@ SDC_FILE=$(SDC_FUNC) $(STAGE_ENV) $(RUN_OPENROAD) $(PLACE_SCRIPT))
+	$(call logged,3_place,INPUT_DB=$(PLACE_INPUT) OUTPUT_DB=$@ SDC_FILE=$(SDC_FUNC) PLACE_BUFFERS_TCL=$(PLACE_BUFFERS_TCL) $(STAGE_ENV) $(RUN_OPENROAD) $(PLACE_SCRIPT))
 	$(call logged,3_place_picture,INPUT_DB=$@ IMAGE=$(BUILD)/3_place.png QT_QPA_PLATFORM=offscreen $(RUN_OPENROAD) flow/common/picture.tcl)
 
 # CHECKS

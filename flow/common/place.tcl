@@ -9,25 +9,27 @@ set reports $::env(REPORT_DIR)
 file mkdir $reports
 
 # CELL CHOICE
-# The scan flops are allowed back in so that repair can size them. The
-# negative-edge scan flops, DFFHQx4 and the x1p/xp cells stay out.
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */SDFH*]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-
-# GLOBAL PLACEMENT
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 estimate_parasitics -placement
-report_wns > $reports/3_1_global_place.rpt
-report_tns >> $reports/3_1_global_place.rpt
 
 # REPAIR
-# Each tie output gets a cell of its own beside its load.
+# The cells come from global placement with the chains already stitched, so
+# only the remaining ties are spread here.
 foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
   repair_tie_fanout [join $tie /]
 }
 estimate_parasitics -placement
+
+# LEVEL BUFFERS
+# A level may insert buffers of its own here and set margins for
+# repair_design.
+set repair_margins {}
+if {$::env(PLACE_BUFFERS_TCL) ne ""} {
+  source $::env(PLACE_BUFFERS_TCL)
+}
 
 # PORT BUFFERS AND SCAN ENABLE
 # buffer_ports and repair_design pass over a net under case analysis. The scan
@@ -35,7 +37,7 @@ estimate_parasitics -placement
 # and the SDC is read again afterwards.
 unset_case_analysis [get_ports scan_en]
 buffer_ports
-repair_design -verbose
+repair_design {*}$repair_margins -verbose
 read_sdc $::env(SDC_FILE)
 detailed_placement
 estimate_parasitics -placement

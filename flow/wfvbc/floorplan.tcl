@@ -76,6 +76,13 @@ set die_height [snap_up [expr {$upper_y + $bank_height + $edge_gap}] $row_height
 puts [format "floorplan: bank %.3f x %.3f um, %d bottom pins over %.2f um, spine %.3f um, die %.3f x %.3f um" \
   $bank_width $bank_height $bottom_count $pin_span $spine_width $die_width $die_height]
 
+# The outline is frozen at 268.272 x 281.34 um. A bank or pin change that
+# moves it stops here.
+set frozen_die {268.272 281.340}
+if {abs($die_width - [lindex $frozen_die 0]) > 0.0005 || abs($die_height - [lindex $frozen_die 1]) > 0.0005} {
+  error [format "die %.3f x %.3f um, frozen at %.3f x %.3f um" $die_width $die_height {*}$frozen_die]
+}
+
 initialize_floorplan \
   -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

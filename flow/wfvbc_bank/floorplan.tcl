@@ -12,7 +12,6 @@ proc snap_up {value step} {
 }
 
 # SETTINGS
-set target_utilization 0.53
 set macro_gap 2.0                      ;# between macros of one column
 set channel_width 30.0                 ;# between the two columns
 set core_margin_x [expr {20 * $site_width}]
@@ -115,15 +114,22 @@ proc column_heights {column} {
 }
 
 # CORE SIZE
-# The width gives the target utilization over the whole core, macros included.
+# The outline is frozen at 102.33 x 136.08 um, the size that the synthesized
+# area gave at 53% utilization. A later netlist keeps it, and only the
+# utilization that it now gives is reported.
+set frozen_die {102.330 136.080}
 set last [lindex $west_column end]
 set column_top [expr {[lindex [column_heights $west_column] end] + [[$last getMaster] getHeight] / double($dbu) - $core_margin_y}]
 set core_height [snap_up $column_top $row_height]
-set core_width [snap_up [expr {($cell_area + $macro_area) / ($target_utilization * $core_height)}] $site_width]
+set core_width [expr {round(([lindex $frozen_die 0] - 2 * $core_margin_x) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+if {abs($die_height - [lindex $frozen_die 1]) > 0.0005} {
+  error [format "macro columns give a die %.3f um high, frozen at %.3f um" $die_height [lindex $frozen_die 1]]
+}
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {100 * $utilization}]]
 
 initialize_floorplan \
   -site asap7sc7p5t \
