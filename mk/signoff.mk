@@ -12,7 +12,7 @@ SIGNOFF_OUT := build/signoff
 
 signoff-build:
 	$(MAKE) LEVEL=wfvbc_bank gds views scan-shift
-	$(MAKE) LEVEL=wfvbc gds scan-shift-top
+	$(MAKE) LEVEL=wfvbc gds views scan-shift-top
 
 signoff-bank:
 	$(SIGNOFF) run signoff/wfvbc_bank.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/wfvbc_bank
@@ -20,10 +20,15 @@ signoff-bank:
 signoff-top:
 	$(SIGNOFF) run signoff/wfvbc.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/wfvbc
 
+# The bank's sign-off run needs only the bank, so it runs beside the top's
+# flow on 6 jobs, which with the flow's 8 threads keeps within 15 cores.
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-build || status=1; \
-	for step in signoff-bank signoff-top own-checks; do \
+	@status=0; mkdir -p $(SIGNOFF_OUT); \
+	$(MAKE) --no-print-directory LEVEL=wfvbc_bank gds views scan-shift || status=1; \
+	$(MAKE) --no-print-directory signoff-bank SIGNOFF_JOBS=6 > $(SIGNOFF_OUT)/wfvbc_bank.log 2>&1 & bank=$$!; \
+	$(MAKE) --no-print-directory LEVEL=wfvbc gds views scan-shift-top || status=1; \
+	wait $$bank || status=1; cat $(SIGNOFF_OUT)/wfvbc_bank.log; \
+	for step in signoff-top own-checks; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "MAKE SIGNOFF: some steps failed"; else echo "MAKE SIGNOFF: every step passed"; fi; \

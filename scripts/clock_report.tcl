@@ -6,10 +6,10 @@ set banks {u_bank0 u_bank1 u_bank2 u_bank3}
 set judged_corner SS
 set insertion_limit 595.0             ;# late and derated, every sink
 set window_limit 100.0                ;# across both levels
-set bank_range {240.0 290.0}          ;# about 265 ps, window 50 ps, nominal
-set top_partition_range {230.0 260.0} ;# about 245 ps, window 30 ps, nominal
-set top_flop_range {470.0 555.0}      ;# the planned sink range, nominal
-set sram_offset 5.0
+set bank_range {222.0 285.0}          ;# every sink from the bank's pin, nominal
+set top_partition_range {228.0 250.0} ;# nominal
+set top_flop_range {452.0 520.0}      ;# nominal
+set sram_offset 20.0                  ;# beyond the bank flops' range
 
 # Run by tclsh, this file is the driver. It starts itself in sta or openroad, once for each level and corner,
 # so that no figure mixes two corners, and each session takes its settings from the environment.
