@@ -106,4 +106,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+# M7 OVER THE BANKS
+# The banks' abstracts block M1 to M6, so any V6 via over a bank shorts to
+# its blockage. In top_004 the router ran a signal on the M7 track 46 nm
+# inside u_bank0's east edge and dropped two vias onto M6 there, shorts that
+# 60 iterations did not clear. Signals are kept off M7 over every bank, where
+# only the grid's straps run. The blockage is left out of the GDS.
+set m7 [[$block getTech] findLayer M7]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "wfvbc_bank"} {
+    continue
+  }
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $m7 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
 write_stage_db
