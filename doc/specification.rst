@@ -288,7 +288,34 @@ The chain walk makes one hop per cycle. The loop starts at one pool SRAM's clock
    * - Total
      - 600
 
-The logic and wire figures are slow-corner estimates with the 5% derate included. They leave about 480 ps for skew between SRAM clock pins and for detours. The first synthesis replaces them with timed figures. Because the loop is the bank's longest path, the chain walker is placed in the channel between the SRAM columns (see Floorplan).
+The logic and wire figures are slow-corner estimates with the 5% derate included. Because the loop is the bank's longest path, the chain walker is placed in the channel between the SRAM columns (see Floorplan).
+
+We timed the loop of the routed bank (bank_004) at SS on the sign-off parasitics (``make hop-loop``). It takes 968 ps from the launching clock pin to the setup point, not 600 ps, which leaves 113 ps for skew where the plan left 480 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step, worst hop path
+     - Measured (ps)
+     - Planned (ps)
+   * - SRAM clock to ``rd_out``
+     - 240
+     - 240
+   * - Pool read mux and wire into the channel
+     - 145
+     - 90
+   * - Chain walker, birth compare and next-address select
+     - 247
+     - 100
+   * - Pool address select and wire back, two hold buffers included
+     - 287
+     - 120
+   * - SRAM setup
+     - 50
+     - 50
+
+The worst hop path runs from the clock of ``u_pool/g_ram[0]`` to ``ce_in`` of ``u_pool/g_ram[2]`` with 39.0 ps of slack. Its launch clock arrives at 278.1 ps nominal and its capture clock at 231.4 ps, while the bank's flops average 247.6 ps. With both SRAM clock pins moved to the flops' mean arrival this path would have 82.3 ps and the worst pair of pools 81.3 ps, so the SRAM clock offset costs the loop about 42 ps. The loop meets timing with the offset in place. Finer delay steps at the SRAM clock pins should move these two SRAMs toward the flops' mean first. Hold repair left two buffers on this path's address select (``hold4313`` and ``hold4314``, 110 ps together), which the loop can afford. The tag SRAMs form no loop.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -17,7 +17,7 @@ define checked
 	echo "$(1): $(CHECKS_OUT)/$(1).log"; exit $$status
 endef
 
-.PHONY: own-checks flat-timing clock-report design-figures fourstate
+.PHONY: own-checks flat-timing clock-report design-figures fourstate hop-loop
 
 own-checks:
 	@status=0; \
@@ -37,3 +37,8 @@ design-figures:
 
 fourstate:
 	$(call checked,fourstate,tests/fourstate/run.sh $(FOURSTATE_ARGS))
+
+# A report of the bank's hop loop, not a check.
+hop-loop:
+	@mkdir -p $(CHECKS_OUT)/hop_loop
+	HOP_OUT=$(CHECKS_OUT)/hop_loop timeout 1800 $(OPENROAD) -no_init -no_splash -exit -threads 2 scripts/hop_loop.tcl
