@@ -17,7 +17,7 @@ define checked
 	echo "$(1): $(CHECKS_OUT)/$(1).log"; exit $$status
 endef
 
-.PHONY: own-checks flat-timing clock-report design-figures fourstate hop-loop
+.PHONY: own-checks flat-timing clock-report design-figures fourstate hop-loop hold-classes
 
 own-checks:
 	@status=0; \
@@ -42,3 +42,7 @@ fourstate:
 hop-loop:
 	@mkdir -p $(CHECKS_OUT)/hop_loop
 	HOP_OUT=$(CHECKS_OUT)/hop_loop timeout 1800 $(OPENROAD) -no_init -no_splash -exit -threads 2 scripts/hop_loop.tcl
+
+# The hold cells of both levels by path class, a report, not a check.
+hold-classes:
+	tclsh scripts/hold_classes.tcl -out $(CHECKS_OUT)/hold_classes
