@@ -1,33 +1,31 @@
 Whitefish-VBC integration
 =========================
 
-Whitefish-VBC is delivered as one hard block, ``wfvbc``, about 262 um wide and 280 um tall, with four hardened banks inside. Every signal pin is on the bottom or the top edge, inside the central 60 um of the block, on M5 and M7. The bottom edge carries ``dma_wd_in`` and all request, response, ring, scan, clock and reset pins. The top edge carries ``dma_wd_out``.
+Whitefish-VBC is delivered as one hard block, ``wfvbc``, 268.272 um wide and 281.34 um tall (75,476 um²), with four hardened banks inside. Every signal pin is on the bottom or the top edge, over the 59.5 um spine between the bank columns, on M5 and M7. The block routes signals on M2 to M7 and carries its grid on M8 and M9.
 
-Nothing below is built yet. The RTL is being written, and there is no synthesis, layout or view so far.
+The figures below come from run top_004 on the routed bank of bank_004, both signed off. Figures that rest on the SRAMs' typical-only models are estimates (see Known weaknesses).
 
-Views
------
+Pins
+----
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 15 35 25 25
 
-   * - View
-     - Content
-   * - GDS
-     - Full layout, banks included
-   * - LEF
-     - Abstract with the signal pins and the M8 and M9 supply pins
-   * - Liberty
-     - Timing model, one file per corner
-   * - Netlist
-     - Verilog of the final layout
-   * - SPEF
-     - Parasitics, one file per corner
-   * - SDC
-     - One file per mode (``func``, ``shift``)
+   * - Edge
+     - Pins
+     - Span (x, um)
+     - Layers
+   * - Bottom
+     - ``dma_wd_in`` 576, request 114, response 74, ring 34, scan 65, clocks 2, resets 2, in all 867
+     - 106.416 to 161.880
+     - M5 434, M7 433
+   * - Top
+     - ``dma_wd_out`` 576
+     - 115.712 to 152.520
+     - M5 288, M7 288
 
-``make views`` will build all of them. The target does not exist yet.
+Pins alternate between M5 and M7, each layer two of its own tracks apart. ``clk`` is at the middle of the bottom edge. ``VDD`` and ``VSS`` are the block's M8 and M9 straps, 1.6 um wide, alternating at a pitch of 21.6 um, across the whole block.
 
 Port budgets
 ------------
@@ -53,14 +51,25 @@ The block expects the chip to meet these budgets outside it. They count from the
      - ``ring_clk``
      - 4 ns
 
-Every input is assumed to be driven by a ``BUFx2_ASAP7_75t_R``, and every output to carry 4 fF. A stronger load or a weaker driver is outside what the block is timed for.
+Every input is assumed to be driven by a ``BUFx2_ASAP7_75t_R``, and every output to carry 4 fF. A stronger load or a weaker driver is outside what the block is timed for. Inside these budgets the block meets setup with 60.5 ps to spare at SS and hold with 1.5 ps at FF (sign-off, top_004).
 
 Clocks
 ------
 
 ``clk`` runs at 900 MHz and ``ring_clk`` at 100 MHz, asynchronous to each other. In mode ``shift`` both run at 100 MHz.
 
-The block lands its ``clk`` sinks at most 595 ps after its ``clk`` pin, late derated at the slow corner, and aims at 470 to 555 ps before derate. The chip's clock tree must balance the registers that talk to the block to this insertion, because the port budgets assume that both sides see the clock at the same time. ``ring_clk`` has its own small tree, and its insertion will be given with the views.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Clock, late derated at SS from the block's pin
+     - Delivered (top_004)
+   * - ``clk``, every flop and SRAM clock pin
+     - 477.7 to 542.6 ps, a window of 64.9 ps (limits 595 ps and 100 ps)
+   * - ``ring_clk``, its 59 flops
+     - 64.5 to 66.7 ps
+
+The chip's clock tree must balance the registers that talk to the block to this insertion, because the port budgets assume that both sides see the clock at the same time. The per-level budgets that make up the ``clk`` insertion are given in the specification (section Clocking).
 
 Resets
 ------
@@ -70,7 +79,23 @@ Resets
 Scan
 ----
 
-The block is full scan with 32 chains on ``scan_in`` and ``scan_out``. Chains 0 to 23 run through the banks, chains 24 to 30 through the top's ``clk`` flops and chain 31 through its ``ring_clk`` flops. Each chain holds at most 1,000 flops.
+The block is full scan with 32 chains on ``scan_in`` and ``scan_out``. A chain stays in one clock domain and one level. ASAP7's scan flop has only an inverting output, so a chain can invert between ``scan_in`` and ``scan_out``. The pattern tool must take each chain's polarity from the netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Owner
+     - Flops each
+   * - 0 to 23
+     - Bank *k* holds chains 6 *k* to 6 *k* + 5
+     - 690, and 685 on its sixth
+   * - 24 to 30
+     - Top, ``clk``
+     - 743 to 747
+   * - 31
+     - Top, ``ring_clk``
+     - 59
 
 .. list-table::
    :header-rows: 1
@@ -85,7 +110,7 @@ The block is full scan with 32 chains on ``scan_in`` and ``scan_out``. Chains 0 
      - held high
      - both 100 MHz
 
-Scan is inserted in the layout. Until then ``scan_out`` is driven low and ``scan_in`` is not used.
+A zero-delay shift through every chain of the final netlists passes (``make LEVEL=wfvbc scan-shift-top``).
 
 Pass-through bus
 ----------------
@@ -95,4 +120,62 @@ Pass-through bus
 Power
 -----
 
-The block's grid is on M8 and M9, and its supply pins are on that grid. It joins the banks' M6 pins inside. The static IR drop from the block's pins to any cell is limited to 3% of the supply per rail, 1.0% inside each bank and 2.0% in the top, figured with 1.5 mW for each SRAM. The drop of the chip's grid up to the block's pins is not part of this budget.
+The block's grid is on M8 and M9, and its supply pins are that grid. Inside, M7 straps join the banks' M6 straps. The static IR drop from the block's pins to any cell is limited to 3% of the supply per rail, 1.0% inside each bank and 2.0% in the top. The drop of the chip's grid up to the block's pins is not part of this budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Workload power at TT
+     - Static IR drop (sign-off)
+   * - Bank, each
+     - 35.9 mW
+     - 0.49% (3.4 mV), bank_004
+   * - Top, its own cells
+     - 10.7 mW
+     - 1.78% (12.5 mV) with each bank's own power, top_004
+   * - Block
+     - 154.3 mW
+     -
+
+The power is that of the testbench's workload run, as sign-off reports it. The IR drop is figured with 1.5 mW for each SRAM.
+
+Views
+-----
+
+``make signoff`` builds the views of both levels in ``build/LEVEL/views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - View
+     - Content
+     - How it was checked
+   * - GDS
+     - Full layout, banks included
+     - Sign-off DRC and LVS on each level
+   * - LEF
+     - Abstract with the signal pins, the M8 and M9 supply pins and blockages on M1 to M9 (the bank: M1 to M6)
+     - The bank's LEF is the one that the top was placed and routed on
+   * - Liberty
+     - Timing model at SS, TT and FF, each written in a session of its own from the routed database and its extracted parasitics, without the clock's driving cell
+     - The bank's views are the ones that the top's sign-off timed against. Flat timing across both levels, which reads the netlists and parasitics instead, also passes
+   * - Netlist
+     - Verilog of the final layout
+     - Sign-off equivalence, gate-level testbench and LVS
+   * - SPEF
+     - Extracted parasitics
+     - Read by sign-off and by flat timing
+   * - SDC
+     - One file per mode (``func``, ``shift``)
+     - Sign-off's sdc and constrained checks
+
+The top's own Liberty views have not been used by any run. ASAP7's extraction has one rule set, so the parasitics at SS, TT and FF are the same file.
+
+Known weaknesses
+----------------
+
+* The SRAMs have only a typical Liberty view, derated by 10% at SS. Every SRAM path and the power are estimates.
+* The detailed router leaves violations that a route repair stage reroutes. A repair needs a new detailed route of the nets that it touches.
+* The bank's SRAM clock pins land up to 15 ps after its latest flop, which costs the hop loop about 42 ps (the loop keeps 39.0 ps at SS).

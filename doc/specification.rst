@@ -572,6 +572,41 @@ Placement adds tap cells, buffers, the clock tree and hold buffers to the synthe
 
 The allocator alone takes about 9,600 cells, so the unit count of 14,000 a bank was low. With the top at about 16,000 cells at 12, the block places at about 100,000 cells before the clock tree and hold buffers, against 113,000 at 8 (about 87,000). ``IN_FLIGHT`` is therefore 12. The planned sizes become about 23,000 placed cells a bank and 16,000 in the top, with the hold buffers and the clock tree still to come.
 
+The routed levels (bank_004, top_004) place 24,903 standard cells in each bank and 20,348 in the top, 119,960 in all, without taps and fill. The top exceeds the planned 13,000 (and the corrected 16,000) mostly through cells that synthesis does not count.
+
+.. list-table:: Placed cells by origin, without taps and fill (bank_004, top_004)
+   :header-rows: 1
+
+   * - Origin
+     - Bank, each
+     - Top
+   * - Synthesized logic, as resized
+     - 19,541
+     - 11,098
+   * - Hold cells
+     - 2,921
+     - 3,236
+   * - Buffers of timing and slew repair
+     - 1,377
+     - 3,238
+   * - Port buffers
+     - 200
+     - 1,423
+   * - Clock tree
+     - 839
+     - 1,057
+   * - Buffers at the banks' outputs
+     -
+     - 296
+   * - Tie cells
+     - 25
+     -
+   * - In all
+     - 24,903
+     - 20,348
+
+Almost every one of the top's 1,443 signal ports takes a buffer, its 576-bit bus takes two hold cells a bit at its input, and its long spine wires take repair buffers. The counts come from the instance names that each step gives its cells.
+
 RTL freeze
 ----------
 
