@@ -160,8 +160,15 @@ if {[info commands read_liberty] eq ""} {
       }
       set unclocked -1
       foreach result $results {
-        if {[lindex $result 0] eq "unclocked"} {
-          set unclocked [lindex $result 1]
+        switch -- [lindex $result 0] {
+          unclocked {
+            set unclocked [lindex $result 1]
+          }
+          ring {
+            lassign [lrange $result 2 end] derated_low derated_high nominal_low nominal_high
+            say [format "INFO  ring_clk $name: %d sinks, %.1f to %.1f ps late derated, %.1f to %.1f ps late nominal" \
+              [lindex $result 1] $derated_low $derated_high $nominal_low $nominal_high]
+          }
         }
       }
       item [expr {$unclocked == 0}] "clocked sinks $name" "$unclocked register clock pins reached by no clock"
@@ -295,7 +302,22 @@ set derated {}
 foreach pin [dict keys $sinks] {
   dict set derated $pin [arrival $pin]
 }
+
+# RING CLOCK
+set ring_pins {}
+if {[llength [get_clocks -quiet ring_clk]] > 0} {
+  set ring_pins [lmap pin [all_registers -clock [get_clocks ring_clk] -clock_pins] {get_full_name $pin}]
+}
+set ring_derated [lmap pin $ring_pins {arrival $pin}]
 unset_timing_derate
+set ring_nominal [lmap pin $ring_pins {arrival $pin}]
+if {[llength $ring_pins] > 0} {
+  if {"" in $ring_derated || "" in $ring_nominal} {
+    error "a ring_clk sink has no arrival"
+  }
+  result ring [llength $ring_pins] [tcl::mathfunc::min {*}$ring_derated] [tcl::mathfunc::max {*}$ring_derated] \
+    [tcl::mathfunc::min {*}$ring_nominal] [tcl::mathfunc::max {*}$ring_nominal]
+}
 
 set table [open [session_setting CLOCK_TABLE] w]
 puts $table "pin\tlevel\tkind\tderated_ps\tnominal_ps"
