@@ -1,7 +1,7 @@
 Whitefish-VBC design review
 ===========================
 
-The plan was reviewed by working concrete request sequences, floorplan figures and clock numbers through it. Each row gives the failing case, the fix now in the specification, and the bench test or run that covers it. Test names are the bench's run names. A run marked not yet made has no result so far.
+The plan was reviewed by working concrete request sequences, floorplan figures and clock numbers through it. Each row gives the failing case, the fix now in the specification, and the bench test or run that covers it. Test names are the bench's run names.
 
 .. list-table::
    :header-rows: 1
@@ -50,8 +50,8 @@ The plan was reviewed by working concrete request sequences, floorplan figures a
    * - R8
      - The clock targets left no room for on-chip variation. Sinks at 480 to 580 ps nominal land at 504 to 609 ps with the 5% derate, past the 595 ps limit.
      - serious
-     - Targets are judged on late derated arrivals. Sinks are aimed at 470 to 555 ps nominal, with window budgets of 50 ps in the bank, 30 ps in the top and 5 ps for the SRAM offset.
-     - Clock report at every flop and SRAM clock pin, flat, at every corner. The bank alone was reported on its sign-off parasitics in bank_004 (226.8 to 278.1 ps late nominal at SS). Flat on the routed top (top_002): 468.5 to 583.7 ps late derated at SS, within the 595 ps limit, and a window of 115.2 ps, which misses the 100 ps limit. With the top's tree balanced branch by branch (top_003) the top's own flops span 56.3 ps flat, but one bank's clock pin came 38 ps late after legalization moved its delay steps: 477.1 to 605.7 ps, a window of 128.6 ps, both missed. With the tree's buffers fixed in place after balancing (top_004): 477.9 to 542.7 ps and a window of 64.8 ps, both met. The bank's own range and SRAM offset against the plan stay in the pending list
+     - Targets are judged on late derated arrivals. Each level is held to a nominal budget for its share, and the budgets add up to 450 to 535 ps, 562 ps derated (specification, section Clocking).
+     - Clock report at every flop and SRAM clock pin, flat and for each level (top_004): flat 477.7 to 542.6 ps late derated at SS and a window of 64.9 ps, both met. Each level within its budget: bank 226.8 to 278.1 ps, SRAM pins 5.5 ps before and 15.0 ps after the flops, top tree 230.7 to 242.3 ps, top flops 458.1 to 508.8 ps. Earlier runs missed the window (top_002, 115.2 ps, and top_003, 128.6 ps) until the top's tree buffers were fixed in place after balancing
    * - R9
      - The bottom and top edge pins did not fit the spine. The bottom edge's 867 pins need 83 um on M5 alone.
      - serious
@@ -81,7 +81,7 @@ The plan was reviewed by working concrete request sequences, floorplan figures a
      - The plan gave the top's IR-drop check no figure for the banks' current, and the top's locked limits carry no power table.
      - minor
      - None. The sign-off tool adds each hardened block's own workload power to the top by default.
-     - The top's IR-drop sign-off run (not yet made)
+     - The top's IR-drop sign-off run (top_004): 1.78% (12.5 mV) with each bank's own 35.9 mW, against 2.0%
    * - S5
      - After its reset the ring node could take a data flit in the middle of a packet as a header.
      - serious

@@ -106,3 +106,13 @@ One row a run that decided something. Slack in ps at SS unless marked, area in u
      - 0
      - 3,725
      - top_004_fixed_clock_steps
+   * - closure_001
+     - both, clean clone of ee4cb31
+     - bank: GDS, views, SIGNOFF PASS (same as bank_004); top: detailed route
+     - bank 0 (+15.1); top at global route 0 (+78.5)
+     - 0
+     - bank +4.2 (FF); top at global route +0.8 (FF)
+     - 0
+     - bank 0
+     - bank 3,501
+     - closure_001_clean_clone

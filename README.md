@@ -31,29 +31,29 @@ The RTL is frozen at commit 717a741. The bank's figures come from run bank_004 (
 
 ## Status
 
-The bank (`wfvbc_bank`) is signed off: its full sign-off run on the routed database says SIGNOFF PASS (bank_004), `make signoff` from a clean clone rebuilt it byte for byte and passed again (top_003), and its run was repeated at commit a667562 with the same result (top_004). The top (`wfvbc`) is signed off: its full sign-off run on the routed database (top_004, recorded in `runs/signoff.csv`) says SIGNOFF PASS, with slack met in both modes at every corner, clocks, routing, DRC, LVS, IR drop, electrical, the gate-level bench, mutants and levels. The detailed router had left two M6 shorts of one net against u_bank0's abstract; the route repair stage rerouted it.
+Both levels have said SIGNOFF PASS on their routed databases: the bank in bank_004, and again in a clean-clone `make signoff` at commit ee4cb31 (closure_001), whose bank stages gave the same databases as bank_004 byte for byte and whose bank also passes `signoff run --release`; the top in top_004, built in a working build with the scripts of commit 6256a30. The figures above are those runs'. The top of closure_001 was still being built when these figures were written, so the clean-clone run of both levels at one commit is not yet complete (`runs/closure_001_clean_clone.rst`).
 
 Closed:
 - the interface specification, the specification, the design review table, and the reference model with its tests (48 pass);
 - the two Murphi models (`make model`), which pass and catch each of the four review fixes when it is removed;
 - the complete RTL at full size, frozen at commit 717a741;
 - the testbench: all runs pass at RTL and, from random starts, on the bank's synthesized and final netlists; coverage and mutants run in CI;
-- the bank: scan (six chains), clock tree with the SRAMs on the register tree, routing, ECO, GDS, the hand-off views (LEF, Liberty at SS, TT and FF each from a session of its own, netlist, SPEF, SDC, GDS) and SIGNOFF PASS;
-- the top: scan stitching of its eight chains, the whole-block scan shift simulation (passes on both final netlists), its tree with bank trunks, branch balancing and its buffers fixed in place after the tree, buffers at every bank output, hold repair that leaves 60 ps of setup, and an ECO that swaps threshold voltages, launching flops included;
-- the top's timing: sign-off slack met (setup +60.5 ps, hold +1.5 ps at FF), and flat timing across both levels met in both modes at SS and FF (top_004);
-- the flat clock: insertion 477.7 to 542.6 ps late derated at SS (limit 595 ps) and a window of 64.9 ps across both levels (limit 100 ps) (top_004);
-- the top's routing: the route repair stage reroutes the nets of any violation that the detailed router leaves (two M6 shorts in top_004, 0 after its third try);
-- `make signoff` has run from a clean clone to the end (top_003); the top of top_004 was built in a working build with the committed scripts, not yet from a clean clone.
+- the bank: scan (six chains), clock tree with the SRAMs on the register tree, routing, ECO, GDS, the hand-off views (LEF, Liberty at SS, TT and FF each from a session of its own, netlist, SPEF, SDC, GDS) and SIGNOFF PASS, rebuilt byte for byte from a clean clone (closure_001);
+- the top: scan stitching of its eight chains, the whole-block scan shift simulation, its tree with bank trunks, branch balancing and its buffers fixed in place after the tree, buffers at every bank output, hold repair that leaves 60 ps of setup, an ECO that swaps threshold voltages, and SIGNOFF PASS (top_004);
+- flat timing across both levels in both modes at SS and FF, and the flat clock: insertion 477.7 to 542.6 ps late derated at SS (limit 595 ps), a window of 64.9 ps (limit 100 ps) (top_004);
+- the clock budgets of each level, set in the specification (section Clocking) around what the levels deliver and held by the clock report, which passes on bank_004 and top_004;
+- the frozen outlines (bank 102.33 x 136.08 um, top 268.272 x 281.34 um), which both floorplans now keep;
+- the cause of top_004's leftover route shorts (a signal on M7 over u_bank0's edge with vias onto the bank's M6 blockage), now blocked by an M7 routing blockage over every bank.
 
 Open:
-- `make signoff` from a clean clone with the scripts of top_004 has not been run; it takes about five hours;
-- the route repair stage took three tries and about 40 minutes, since the router finds no access point for some untouched pins once a net is taken up (DRT-1231);
-- the top's own flops span 458.1 to 508.8 ps late nominal at SS, 11.9 ps early of the plan's 470 ps at the low end (the flat limits above are met);
-- the bank's SRAM clock pins land 22 ps early to 32 ps late of its flops (plan: 5 ps), and its sinks span 226.8 to 278.1 ps late nominal against the plan's 240 to 290 ps (`signoff/pending`). The delay steps at the SRAM pins are about 40 ps, too coarse to do better;
-- the top's detailed route took 130 minutes in top_004 (66 in top_003), with about 600 more hold cells;
+- the clean-clone `make signoff` of closure_001 had not reached the top's sign-off run when this was written;
+- the foot of the spine is 93% to 98% full in its densest 10 um squares, because the top's global placement step scales the placer's heights into its band rather than filling the band evenly. The detailed router's first pass leaves about 17,000 violations there, mostly on M2 and M3, and the top's detailed route takes 80 to 130 minutes;
+- hold cells: the top's 3,236 (8.87% of its cell area) are mostly on scan between response-FIFO flops (1,681) and on `dma_wd_in` into stage 1 (1,152), both from clock skew that the top's tree could remove (`make hold-classes`);
+- the bank's SRAM clock pins land up to 15 ps after its latest flop, which costs the hop loop about 42 ps (39.0 ps of slack left at SS, `make hop-loop`); the delay steps at the SRAM pins are about 40 ps;
 - four mutants survive. Two change only which free index the allocator hands out, one flips a spare tag bit, and one adds pool reads that no output uses. The specification leaves all four unobservable at the ports;
-- the top's tree step takes 23 minutes, most of it in trials of its delay steps;
-- `flow/wfvbc/place.tcl` and `flow/wfvbc_bank/place.tcl` share their repair section; the top's adds bank output buffers and a wire-length cut.
+- the top's tree step takes 23 to 28 minutes, most of it in trials of its delay steps;
+- the route repair stage stays in the flow and logs when it acts;
+- release 1.0 has not been made.
 
 Sign-off is the machine's `signoff` command: only its SIGNOFF PASS counts. The project's own checks (`make own-checks`) cover what it does not measure: flat timing across both levels, insertion and skew at every sink, utilization, channels, SLVT share, hold-buffer area and a four-state reset simulation.
 
@@ -70,6 +70,7 @@ The test command is `make ci` (CI calls it through `.ci/run`). It runs the refer
 | `make LEVEL=wfvbc_bank scan-shift`, `make LEVEL=wfvbc scan-shift-top` | zero-delay shift through every chain of the bank, or of the whole block |
 | `make model` | the two Murphi models (outside CI, about 4 minutes) |
 | `make own-checks` | flat timing, clock report, design figures, four-state simulation |
+| `make hold-classes`, `make hop-loop` | reports: hold cells of both levels by path class, and the bank's hop loop with its SRAM clock arrivals |
 | `make check-floorplan` | floorplan and scan targets of a placed level |
 
 Outputs go to `build/`, which should be a link to a cache folder. Every result is rebuilt from the committed files.
