@@ -51,7 +51,7 @@ The plan was reviewed by working concrete request sequences, floorplan figures a
      - The clock targets left no room for on-chip variation. Sinks at 480 to 580 ps nominal land at 504 to 609 ps with the 5% derate, past the 595 ps limit.
      - serious
      - Targets are judged on late derated arrivals. Each level is held to a nominal budget for its share, and the budgets add up to 450 to 535 ps, 562 ps derated (specification, section Clocking).
-     - Clock report at every flop and SRAM clock pin, flat and for each level (top_004): flat 477.7 to 542.6 ps late derated at SS and a window of 64.9 ps, both met. Each level within its budget: bank 226.8 to 278.1 ps, SRAM pins 5.5 ps before and 15.0 ps after the flops, top tree 230.7 to 242.3 ps, top flops 458.1 to 508.8 ps. Earlier runs missed the window (top_002, 115.2 ps, and top_003, 128.6 ps) until the top's tree buffers were fixed in place after balancing
+     - Clock report at every flop and SRAM clock pin, flat and for each level (closure_001): flat 476.9 to 538.3 ps late derated at SS and a window of 61.4 ps, both met. Each level within its budget: bank 226.8 to 278.1 ps, SRAM pins 5.5 ps before and 15.0 ps after the flops, top tree 230.0 to 238.2 ps, top flops 454.7 to 507.8 ps. Earlier runs missed the window (top_002, 115.2 ps, and top_003, 128.6 ps) until the top's tree buffers were fixed in place after balancing
    * - R9
      - The bottom and top edge pins did not fit the spine. The bottom edge's 867 pins need 83 um on M5 alone.
      - serious
@@ -81,7 +81,7 @@ The plan was reviewed by working concrete request sequences, floorplan figures a
      - The plan gave the top's IR-drop check no figure for the banks' current, and the top's locked limits carry no power table.
      - minor
      - None. The sign-off tool adds each hardened block's own workload power to the top by default.
-     - The top's IR-drop sign-off run (top_004): 1.78% (12.5 mV) with each bank's own 35.9 mW, against 2.0%
+     - The top's IR-drop sign-off run (closure_001): 1.78% (12.5 mV) with each bank's own 35.9 mW, against 2.0%
    * - S5
      - After its reset the ring node could take a data flit in the middle of a packet as a header.
      - serious

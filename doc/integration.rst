@@ -3,7 +3,7 @@ Whitefish-VBC integration
 
 Whitefish-VBC is delivered as one hard block, ``wfvbc``, 268.272 um wide and 281.34 um tall (75,476 um²), with four hardened banks inside. Every signal pin is on the bottom or the top edge, over the 59.5 um spine between the bank columns, on M5 and M7. The block routes signals on M2 to M7 and carries its grid on M8 and M9.
 
-The figures below come from run top_004 on the routed bank of bank_004, both signed off. Figures that rest on the SRAMs' typical-only models are estimates (see Known weaknesses).
+The figures below come from the clean-clone run closure_001, in which both levels say SIGNOFF PASS and whose bank is the same as bank_004's, except where another run is named. Figures that rest on the SRAMs' typical-only models are estimates (see Known weaknesses).
 
 Pins
 ----
@@ -51,7 +51,7 @@ The block expects the chip to meet these budgets outside it. They count from the
      - ``ring_clk``
      - 4 ns
 
-Every input is assumed to be driven by a ``BUFx2_ASAP7_75t_R``, and every output to carry 4 fF. A stronger load or a weaker driver is outside what the block is timed for. Inside these budgets the block meets setup with 60.5 ps to spare at SS and hold with 1.5 ps at FF (sign-off, top_004).
+Every input is assumed to be driven by a ``BUFx2_ASAP7_75t_R``, and every output to carry 4 fF. A stronger load or a weaker driver is outside what the block is timed for. Inside these budgets the block meets setup with 68.8 ps to spare at SS and hold with 0.5 ps at FF (sign-off).
 
 Clocks
 ------
@@ -63,11 +63,11 @@ Clocks
    :widths: 40 60
 
    * - Clock, late derated at SS from the block's pin
-     - Delivered (top_004)
+     - Delivered
    * - ``clk``, every flop and SRAM clock pin
-     - 477.7 to 542.6 ps, a window of 64.9 ps (limits 595 ps and 100 ps)
+     - 476.9 to 538.3 ps, a window of 61.4 ps (limits 595 ps and 100 ps)
    * - ``ring_clk``, its 59 flops
-     - 64.5 to 66.7 ps
+     - 64.5 to 66.7 ps (top_004)
 
 The chip's clock tree must balance the registers that talk to the block to this insertion, because the port budgets assume that both sides see the clock at the same time. The per-level budgets that make up the ``clk`` insertion are given in the specification (section Clocking).
 
@@ -130,10 +130,10 @@ The block's grid is on M8 and M9, and its supply pins are that grid. Inside, M7 
      - Static IR drop (sign-off)
    * - Bank, each
      - 35.9 mW
-     - 0.49% (3.4 mV), bank_004
+     - 0.49% (3.4 mV)
    * - Top, its own cells
      - 10.7 mW
-     - 1.78% (12.5 mV) with each bank's own power, top_004
+     - 1.78% (12.5 mV) with each bank's own power
    * - Block
      - 154.3 mW
      -
@@ -177,5 +177,5 @@ Known weaknesses
 ----------------
 
 * The SRAMs have only a typical Liberty view, derated by 10% at SS. Every SRAM path and the power are estimates.
-* The detailed router leaves violations that a route repair stage reroutes. A repair needs a new detailed route of the nets that it touches.
+* The foot of the spine is nearly full, so the top's detailed route takes about 95 minutes. A route repair stage stays in the flow for violations that the router leaves, and it was not needed in closure_001.
 * The bank's SRAM clock pins land up to 15 ps after its latest flop, which costs the hop loop about 42 ps (the loop keeps 39.0 ps at SS).

@@ -393,7 +393,7 @@ Each level is given a budget for its own share, nominal at the slow corner, whic
    * - Top tree, ``clk`` port to the partition clock pins
      - 230 to 260
      - 228 to 250
-     - 230.7 to 242.3
+     - 230.0 to 238.2
    * - Bank tree, clock pin to every sink
      - 240 to 290
      - 222 to 285
@@ -405,15 +405,15 @@ Each level is given a budget for its own share, nominal at the slow corner, whic
    * - Top's own flops
      - 470 to 555
      - 452 to 520
-     - 458.1 to 508.8
+     - 454.7 to 507.8
 
-The delivered figures are those of bank_004 and top_004.
+The delivered figures are those of the clean-clone run closure_001, whose bank is the same as bank_004's.
 
 The budgets add as follows.
 
 * Earliest sink: 228 + 222 = 450 ps. Latest: 250 + 285 = 535 ps. The top's own flops lie inside that range. The window before derate is 85 ps.
 * With the 5% late derate the latest sink lands at 535 x 1.05 = 562 ps, 33 ps under the limit of 595 ps, and the window at 89 ps, 11 ps under the limit of 100 ps.
-* Measured flat in top_004, late derated at SS: 477.7 to 542.6 ps, a window of 64.9 ps, which leaves 52 ps and 35 ps.
+* Measured flat in closure_001, late derated at SS: 476.9 to 538.3 ps, a window of 61.4 ps, which leaves 57 ps and 39 ps.
 
 A plan that aimed at 480 to 580 ps nominal would land at 504 to 609 ps derated and miss the limit. The targets are therefore set on derated arrivals.
 

@@ -107,12 +107,12 @@ One row a run that decided something. Slack in ps at SS unless marked, area in u
      - 3,725
      - top_004_fixed_clock_steps
    * - closure_001
-     - both, clean clone of ee4cb31
-     - bank: GDS, views, SIGNOFF PASS (same as bank_004); top: detailed route
-     - bank 0 (+15.1); top at global route 0 (+78.5)
+     - both, ``make signoff`` in a clean clone of ee4cb31
+     - GDS and views of both levels, SIGNOFF PASS on both, every own check passes
+     - bank +15.1, top +68.8 (sign-off)
      - 0
-     - bank +4.2 (FF); top at global route +0.8 (FF)
+     - bank +4.2 (FF), top +0.5 (FF)
      - 0
-     - bank 0
-     - bank 3,501
+     - 0
+     - bank 3,501, top 3,724
      - closure_001_clean_clone

@@ -8,52 +8,53 @@ Whitefish-VBC is the snapshot-aware extent-map cache of a storage DPU. It maps a
 
 ## Targets and results
 
-The RTL is frozen at commit 717a741. The bank's figures come from run bank_004 (scripts of commit b310154) and its sign-off run, which passes. The top's figures come from run top_004 (scripts of commit 6256a30): the top from its tree to GDS on the routed bank, with the route repair stage, then the sign-off command on both levels and the project's own checks. Both levels say SIGNOFF PASS. With the same scripts the bank's stages gave the same databases byte for byte as bank_004. The runs are described in `runs/`.
+The RTL is frozen at commit 717a741. The figures come from run closure_001: `make signoff` in a clean clone of commit ee4cb31, which built both levels to GDS and views, ran the sign-off command on each level and the project's own checks. Both levels say SIGNOFF PASS, every own check passes, and `signoff/pending` is empty. The bank's databases are the same byte for byte as bank_004's. The runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.111 ns | bank +15.1 ps (sign-off); top +60.5 ps (sign-off); flat across both levels +15.1 ps | bank_004, top_004 |
-| Hold at every corner, 8 ps uncertainty | 0 ps slack | bank +4.2 ps at FF, +11.1 ps at SS (sign-off); top +1.5 ps at FF, +10.3 ps at SS (sign-off); flat +1.5 ps at FF, +10.3 ps at SS | bank_004, top_004 |
-| Ring clock 100 MHz, scan shift 100 MHz | 10 ns | bank shift +7.7 ns setup, +4.2 ps hold; top shift setup +5.6 ns, shift hold +1.5 ps at FF | bank_004, top_004 |
-| Port budgets (request 500 ps, response 445 ps, bus 555 ps, ring 4 ns) | as listed | bank: sign-off sdc and constrained checks pass; top: sign-off sdc and constrained checks pass | bank_004, top_004 |
-| Insertion delay at every flop and SRAM clock pin | at most 595 ps | bank alone 238 to 292 ps late derated at SS from its clk pin; flat 477.7 to 542.6 ps | bank_004, top_004 |
-| Skew across both levels | at most 100 ps | bank alone: flops 32.4 ps, all sinks 54 ps; flat 64.9 ps; top port skew 28.1 ps against 55.6 ps (sign-off) | bank_004, top_004 |
-| Hold buffers | under 10% of cell area | bank 2,921 cells, 6.1%; top 3,236 cells (HB delay cells and buffers), 8.87% | bank_004, top_004 |
-| SLVT share | at most 32% of cells | bank 27.2%; top 19.0%; whole block 25.8% | bank_004, top_004 |
-| Partition utilization at start | 53% | 53.0% | bank_004 |
-| Plain channels between partitions | at most 10 um | 5.04 um | top_001 |
-| Static IR drop per rail (bank 1.0%, top 2.0%) | 3% in total | bank 0.49% (3.4 mV); top 1.78% (12.5 mV), with each bank's own power (sign-off) | bank_004, top_004 |
-| Accepts per 1,000 cycles (workload run) | at least 990 | 1,000 | bench, `workload` |
-| Head-hit latency | at most 10 cycles | 9 cycles | bench, `latency` |
-| Mutants caught (top draw, bank draw) | 85% of 30, 70% of 20 | bank 29/30 and 19/20 in its sign-off run; top 29/30 and 19/20 | bank_004, bench |
+| Main clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.111 ns | bank +15.1 ps (sign-off); top +68.8 ps (sign-off); flat across both levels +15.1 ps | closure_001 |
+| Hold at every corner, 8 ps uncertainty | 0 ps slack | bank +4.2 ps at FF, +11.1 ps at SS (sign-off); top +0.5 ps at FF, +10.7 ps at SS (sign-off); flat +0.5 ps at FF, +10.7 ps at SS | closure_001 |
+| Ring clock 100 MHz, scan shift 100 MHz | 10 ns | bank shift +7.7 ns setup, +4.2 ps hold; top shift setup +5.6 ns, shift hold +0.5 ps at FF | closure_001 |
+| Port budgets (request 500 ps, response 445 ps, bus 555 ps, ring 4 ns) | as listed | sign-off sdc and constrained checks pass on both levels | closure_001 |
+| Insertion delay at every flop and SRAM clock pin | at most 595 ps | flat 476.9 to 538.3 ps late derated at SS; each level within its budget (specification, section Clocking) | closure_001 |
+| Skew across both levels | at most 100 ps | flat 61.4 ps; top port skew 25.8 ps against 55.6 ps (sign-off) | closure_001 |
+| Hold buffers | under 10% of cell area | bank 2,921 cells, 6.08%; top 3,231 cells, 8.85% | closure_001 |
+| SLVT share | at most 32% of cells | bank 27.2%; top 19.0%; whole block 25.8% | closure_001 |
+| Partition utilization at start | 53% | 53.0% | closure_001 |
+| Plain channels between partitions | at most 10 um | 5.04 um | closure_001 |
+| Static IR drop per rail (bank 1.0%, top 2.0%) | 3% in total | bank 0.49% (3.4 mV); top 1.78% (12.5 mV), with each bank's own power (sign-off) | closure_001 |
+| Accepts per 1,000 cycles (workload run) | at least 990 | 1,000 | closure_001, bench `workload` |
+| Head-hit latency | at most 10 cycles | 9 cycles | closure_001, bench `latency` |
+| Mutants caught (top draw, bank draw) | 85% of 30, 70% of 20 | 29/30 and 19/20 on both levels | closure_001 |
 | RTL coverage | 90% lines and branches | 99.8% lines, 97.9% branches (bank sign-off run) | bank_004 |
-| Placed cells (planned 113,000) | estimate | bank 24,903 each routed; top 20,348; whole block 119,960 | bank_004, top_004 |
+| Placed cells (planned 113,000) | estimate | bank 24,903 each; top 20,343; whole block 119,955 | closure_001 |
 
 ## Status
 
-Both levels have said SIGNOFF PASS on their routed databases: the bank in bank_004, and again in a clean-clone `make signoff` at commit ee4cb31 (closure_001), whose bank stages gave the same databases as bank_004 byte for byte and whose bank also passes `signoff run --release`; the top in top_004, built in a working build with the scripts of commit 6256a30. The figures above are those runs'. The top of closure_001 was still being built when these figures were written, so the clean-clone run of both levels at one commit is not yet complete (`runs/closure_001_clean_clone.rst`).
+The design is signed off. One `make signoff` from a clean clone at commit ee4cb31 (closure_001) gave SIGNOFF PASS on the bank and on the top, every own check passed (flat timing, clock report, design figures, four-state simulation), the whole-block scan shift passed, and `signoff/pending` is empty. The bank also passes `signoff run --release` in that build. Later commits change only documents and report scripts.
 
 Closed:
 - the interface specification, the specification, the design review table, and the reference model with its tests (48 pass);
 - the two Murphi models (`make model`), which pass and catch each of the four review fixes when it is removed;
 - the complete RTL at full size, frozen at commit 717a741;
 - the testbench: all runs pass at RTL and, from random starts, on the bank's synthesized and final netlists; coverage and mutants run in CI;
-- the bank: scan (six chains), clock tree with the SRAMs on the register tree, routing, ECO, GDS, the hand-off views (LEF, Liberty at SS, TT and FF each from a session of its own, netlist, SPEF, SDC, GDS) and SIGNOFF PASS, rebuilt byte for byte from a clean clone (closure_001);
-- the top: scan stitching of its eight chains, the whole-block scan shift simulation, its tree with bank trunks, branch balancing and its buffers fixed in place after the tree, buffers at every bank output, hold repair that leaves 60 ps of setup, an ECO that swaps threshold voltages, and SIGNOFF PASS (top_004);
-- flat timing across both levels in both modes at SS and FF, and the flat clock: insertion 477.7 to 542.6 ps late derated at SS (limit 595 ps), a window of 64.9 ps (limit 100 ps) (top_004);
-- the clock budgets of each level, set in the specification (section Clocking) around what the levels deliver and held by the clock report, which passes on bank_004 and top_004;
+- the bank: scan (six chains), clock tree with the SRAMs on the register tree, routing, ECO, GDS, the hand-off views (LEF, Liberty at SS, TT and FF each from a session of its own, netlist, SPEF, SDC, GDS) and SIGNOFF PASS, rebuilt byte for byte from a clean clone;
+- the top: scan stitching of its eight chains, the whole-block scan shift simulation, its tree with bank trunks, branch balancing and its buffers fixed in place after the tree, buffers at every bank output, hold repair that leaves 60 ps of setup, an ECO that swaps threshold voltages, its hand-off views, and SIGNOFF PASS;
+- flat timing across both levels in both modes at SS and FF, and the flat clock: insertion 476.9 to 538.3 ps late derated at SS (limit 595 ps), a window of 61.4 ps (limit 100 ps);
+- the clock budgets of each level, set in the specification (section Clocking) around what the levels deliver and held by the clock report;
 - the frozen outlines (bank 102.33 x 136.08 um, top 268.272 x 281.34 um), which both floorplans now keep;
-- the cause of top_004's leftover route shorts (a signal on M7 over u_bank0's edge with vias onto the bank's M6 blockage), now blocked by an M7 routing blockage over every bank.
+- the cause of top_004's leftover route shorts (a signal on M7 over u_bank0's edge with vias onto the bank's M6 blockage), removed by an M7 routing blockage over every bank: the top's detailed route now ends with no violation by itself (95.5 minutes).
 
 Open:
-- the clean-clone `make signoff` of closure_001 had not reached the top's sign-off run when this was written;
-- the foot of the spine is 93% to 98% full in its densest 10 um squares, because the top's global placement step scales the placer's heights into its band rather than filling the band evenly. The detailed router's first pass leaves about 17,000 violations there, mostly on M2 and M3, and the top's detailed route takes 80 to 130 minutes;
-- hold cells: the top's 3,236 (8.87% of its cell area) are mostly on scan between response-FIFO flops (1,681) and on `dma_wd_in` into stage 1 (1,152), both from clock skew that the top's tree could remove (`make hold-classes`);
+- the foot of the spine is 93% to 98% full in its densest 10 um squares, because the top's global placement step scales the placer's heights into its band rather than filling the band evenly. The detailed router's first pass leaves about 17,000 violations there, mostly on M2 and M3, and the top's detailed route takes about 95 minutes;
+- hold cells: the top's 3,231 (8.85% of its cell area) are mostly on scan (1,841, most between response-FIFO flops) and on `dma_wd_in` into stage 1 (1,152), both from clock skew that the top's tree could remove (`make hold-classes`);
 - the bank's SRAM clock pins land up to 15 ps after its latest flop, which costs the hop loop about 42 ps (39.0 ps of slack left at SS, `make hop-loop`); the delay steps at the SRAM pins are about 40 ps;
 - four mutants survive. Two change only which free index the allocator hands out, one flips a spare tag bit, and one adds pool reads that no output uses. The specification leaves all four unobservable at the ports;
 - the top's tree step takes 23 to 28 minutes, most of it in trials of its delay steps;
-- the route repair stage stays in the flow and logs when it acts;
-- release 1.0 has not been made.
+- the route repair stage stays in the flow as a guard and logs when it acts (it passed through in closure_001);
+- the top's hold at FF is met by 0.5 ps, and the top's own flops start 2.7 ps inside their budget (454.7 ps against 452 ps);
+- `runs/signoff.csv` holds top_004's figures, which closure_001's record check found within its 2% bounds;
+- release 1.0 has not been made: the top's `signoff run --release`, the full clock and flat-timing reports and the per-partition budget section are still to come.
 
 Sign-off is the machine's `signoff` command: only its SIGNOFF PASS counts. The project's own checks (`make own-checks`) cover what it does not measure: flat timing across both levels, insertion and skew at every sink, utilization, channels, SLVT share, hold-buffer area and a four-state reset simulation.
 
