@@ -4,7 +4,7 @@ Whitefish-VBC is the snapshot-aware extent-map cache of a storage DPU. It maps a
 
 ![Routed bank partition](doc/images/wfvbc_bank_route.png)
 
-![Routed top, run top_004](doc/images/wfvbc_route.png)
+![Routed top, run closure_001](doc/images/wfvbc_route.png)
 
 ## Targets and results
 
