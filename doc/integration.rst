@@ -143,7 +143,7 @@ The power is that of the testbench's workload run, as sign-off reports it. The I
 Views
 -----
 
-``make signoff`` builds the views of both levels in ``build/LEVEL/views``.
+``make signoff`` builds the views of both levels in ``build/LEVEL/views`` (``LEVEL`` is ``wfvbc_bank`` or ``wfvbc``), next to the databases of each stage in ``build/LEVEL`` (``6_final.odb`` is the finished layout). The sign-off runs of each level, with their reports, are in ``build/signoff/LEVEL``.
 
 .. list-table::
    :header-rows: 1
@@ -152,26 +152,26 @@ Views
    * - View
      - Content
      - How it was checked
-   * - GDS
-     - Full layout, banks included
+   * - GDS (``LEVEL.gds``)
+     - Full layout; the top's holds the banks. The SRAMs have no layout and stay empty cells
      - Sign-off DRC and LVS on each level
-   * - LEF
-     - Abstract with the signal pins, the M8 and M9 supply pins and blockages on M1 to M9 (the bank: M1 to M6)
-     - The bank's LEF is the one that the top was placed and routed on
-   * - Liberty
-     - Timing model at SS, TT and FF, each written in a session of its own from the routed database and its extracted parasitics, without the clock's driving cell
-     - The bank's views are the ones that the top's sign-off timed against. Flat timing across both levels, which reads the netlists and parasitics instead, also passes
-   * - Netlist
+   * - LEF (``LEVEL.lef``)
+     - Abstract with the signal pins, the supply pins and blockages on M1 to M9 (the bank: M1 to M6)
+     - The bank's LEF is the one that the top was placed and routed on. The top's has not been read by any run
+   * - Liberty (``LEVEL_ss.lib``, ``_tt``, ``_ff``)
+     - Timing model at SS, TT and FF, each written in a session of its own from the routed database and its extracted parasitics, from an SDC without the clock's driving cell, with no source latency
+     - The bank's views are the ones that the top's sign-off timed against. Flat timing across both levels, which reads the netlists and parasitics instead, also passes. The top's have not been read by any run
+   * - Netlist (``LEVEL.v``)
      - Verilog of the final layout
      - Sign-off equivalence, gate-level testbench and LVS
-   * - SPEF
-     - Extracted parasitics
-     - Read by sign-off and by flat timing
-   * - SDC
-     - One file per mode (``func``, ``shift``)
+   * - SPEF (``LEVEL_ss.spef``, ``_tt``, ``_ff``, and ``LEVEL.spef``)
+     - Sign-off's extraction of the final layout at each corner, copied after the sign-off run; ``LEVEL.spef`` is the flow's own extraction, from which the Liberty views were written
+     - Read by sign-off and by flat timing and the clock report. ASAP7's extraction has one rule set, so the three corners carry the same values
+   * - SDC (``LEVEL.func.sdc``, ``LEVEL.shift.sdc``)
+     - One file per mode; ``LEVEL.timing.sdc`` is the functional one without ``set_driving_cell``, as the Liberty views were written from it
      - Sign-off's sdc and constrained checks
 
-The top's own Liberty views have not been used by any run. ASAP7's extraction has one rule set, so the parasitics at SS, TT and FF are the same file.
+What rests on the SRAMs' typical-only models, and is therefore an estimate: every SRAM arc in the bank's Liberty views at SS and FF (the typical arcs derated by 10% each way), so the bank's setup and hold through its SRAMs and the hop loop; the SRAM clock pins' load in the bank's tree; the SRAMs' power, and with it the bank's and the top's workload power and IR drop (1.5 mW each SRAM is assumed there). The SRAMs' layout is an empty cell, so the GDS carries no SRAM geometry.
 
 Known weaknesses
 ----------------

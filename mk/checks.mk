@@ -8,6 +8,7 @@ FLAT_TIMING_ARGS ?=
 CLOCK_REPORT_ARGS ?=
 DESIGN_FIGURES_ARGS ?=
 FOURSTATE_ARGS ?=
+PORT_BUDGETS_ARGS ?=
 
 # $(call checked,NAME,COMMAND)
 define checked
@@ -17,7 +18,7 @@ define checked
 	echo "$(1): $(CHECKS_OUT)/$(1).log"; exit $$status
 endef
 
-.PHONY: own-checks flat-timing clock-report design-figures fourstate hop-loop hold-classes
+.PHONY: own-checks flat-timing clock-report design-figures fourstate hop-loop hold-classes port-budgets
 
 own-checks:
 	@status=0; \
@@ -42,6 +43,10 @@ fourstate:
 hop-loop:
 	@mkdir -p $(CHECKS_OUT)/hop_loop
 	HOP_OUT=$(CHECKS_OUT)/hop_loop timeout 1800 $(OPENROAD) -no_init -no_splash -exit -threads 2 scripts/hop_loop.tcl
+
+# The bank's port budgets beside what each level delivered, a report, not a check.
+port-budgets:
+	$(call checked,port_budgets,tclsh scripts/port_budgets.tcl -out $(CHECKS_OUT)/port_budgets $(PORT_BUDGETS_ARGS))
 
 # The hold cells of both levels by path class, a report, not a check.
 hold-classes:

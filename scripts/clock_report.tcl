@@ -109,6 +109,54 @@ if {[info commands read_liberty] eq ""} {
 
   set derated 3
   set nominal 4
+
+  # One line a sink group of a session's full sink table: level corner group sinks, then the
+  # earliest and latest late derated arrival, their spread (the group's skew), and the earliest and
+  # latest early derated arrival, in ps.
+  proc group_summary {path level corner} {
+    set handle [open $path]
+    gets $handle header
+    if {$header ne "pin\tlevel\tkind\tclock\tlate_derated_ps\tearly_derated_ps\tlate_nominal_ps\tearly_nominal_ps\tfrom_mean_ps"} {
+      close $handle
+      error "$path has the header '$header'"
+    }
+    set groups {}
+    while {[gets $handle line] >= 0} {
+      set fields [split $line \t]
+      if {[llength $fields] != 9 || ![string is double -strict [lindex $fields 4]]
+          || ![string is double -strict [lindex $fields 5]]} {
+        close $handle
+        error "unparsed line in $path: $line"
+      }
+      lassign $fields pin owner kind clock late early
+      if {$kind eq "ring"} {
+        set group "ring_clk sinks"
+      } elseif {[string match u_bank* $owner] || $owner eq "bank"} {
+        set group "bank $kind"
+      } else {
+        set group "top $kind"
+      }
+      dict lappend groups $group [list $late $early]
+    }
+    close $handle
+    if {[dict size $groups] == 0} {
+      error "no sinks in $path"
+    }
+    set lines {}
+    foreach group [lsort [dict keys $groups]] {
+      set pairs [dict get $groups $group]
+      set lates [lmap pair $pairs {lindex $pair 0}]
+      set earlies [lmap pair $pairs {lindex $pair 1}]
+      set low [tcl::mathfunc::min {*}$lates]
+      set high [tcl::mathfunc::max {*}$lates]
+      lappend lines [list $level $corner $group [llength $pairs] [format %.1f $low] [format %.1f $high] \
+        [format %.1f [expr {$high - $low}]] [format %.1f [tcl::mathfunc::min {*}$earlies]] \
+        [format %.1f [tcl::mathfunc::max {*}$earlies]]]
+    }
+    return $lines
+  }
+  set groups_table [open $out/groups.tsv w]
+  puts $groups_table "level\tcorner\tgroup\tsinks\tlate_min_ps\tlate_max_ps\tlate_skew_ps\tearly_min_ps\tearly_max_ps"
   foreach level [dict get $options levels] {
     foreach corner [dict get $options corners] {
       set name "$level $corner"
@@ -181,6 +229,19 @@ if {[info commands read_liberty] eq ""} {
         continue
       }
 
+      # GROUPS: a report from the full sink table, not judged.
+      set sink_path [file rootname $table].sinks.tsv
+      if {[catch {group_summary $sink_path $level $corner} lines]} {
+        item 0 "sink table $name" $lines
+      } else {
+        foreach line $lines {
+          lassign $line - - group count late_low late_high skew early_low early_high
+          say [format "INFO  %s %s, %s: %d sinks, late derated %s to %s ps (skew %s), early derated %s to %s ps" \
+            $level $corner $group $count $late_low $late_high $skew $early_low $early_high]
+          puts $groups_table [join $line \t]
+        }
+      }
+
       # JUDGEMENT
       set judged [expr {$corner eq $judged_corner}]
       switch -- $level {
@@ -228,6 +289,7 @@ if {[info commands read_liberty] eq ""} {
       }
     }
   }
+  close $groups_table
   say "CLOCK REPORT [expr {$failures ? "FAIL" : "PASS"}]: $failures failed"
   close $summary
   exit [expr {$failures ? 1 : 0}]
@@ -298,9 +360,19 @@ proc arrival {pin} {
   return $value
 }
 
+proc early_arrival {pin} {
+  set value [get_property [get_pins $pin] arrival_min_rise]
+  if {![string is double -strict $value] || abs($value) > 1e9} {
+    return ""
+  }
+  return $value
+}
+
 set derated {}
+set early {}
 foreach pin [dict keys $sinks] {
   dict set derated $pin [arrival $pin]
+  dict set early $pin [early_arrival $pin]
 }
 
 # RING CLOCK
@@ -309,6 +381,7 @@ if {[llength [get_clocks -quiet ring_clk]] > 0} {
   set ring_pins [lmap pin [all_registers -clock [get_clocks ring_clk] -clock_pins] {get_full_name $pin}]
 }
 set ring_derated [lmap pin $ring_pins {arrival $pin}]
+set ring_early [lmap pin $ring_pins {early_arrival $pin}]
 unset_timing_derate
 set ring_nominal [lmap pin $ring_pins {arrival $pin}]
 if {[llength $ring_pins] > 0} {
@@ -336,5 +409,40 @@ dict for {pin master} $sinks {
   puts $table [format "%s\t%s\t%s\t%.1f\t%.1f" $pin $owner $kind [dict get $derated $pin] $nominal]
 }
 close $table
+
+# THE FULL SINK TABLE
+# Every sink of clk and of ring_clk with its late and early arrival, derated as
+# the SDC sets it and nominal, and its offset from the mean late derated arrival
+# of the clk sinks of its level. The judgement above reads only the first table.
+set rows {}
+dict for {pin master} $sinks {
+  set nominal [arrival $pin]
+  set nominal_early [early_arrival $pin]
+  if {[dict get $derated $pin] eq "" || [dict get $early $pin] eq "" || $nominal eq "" || $nominal_early eq ""} {
+    continue
+  }
+  set kind [expr {[string match fakeram* $master] ? "sram" : $master eq "wfvbc_bank" ? "partition" : "flop"}]
+  set owner [expr {$level eq "flat" ? ([regexp {^(u_bank\d)/} $pin -> bank] ? $bank : "top") : $level}]
+  lappend rows [list $pin $owner $kind clk [dict get $derated $pin] [dict get $early $pin] $nominal $nominal_early]
+}
+set late_values [lmap row $rows {lindex $row 4}]
+set mean [expr {[llength $late_values] ? [tcl::mathop::+ {*}$late_values] / double([llength $late_values]) : 0.0}]
+foreach pin $ring_pins late $ring_derated early_value $ring_early {
+  if {$late eq "" || $early_value eq ""} {
+    error "ring_clk sink $pin has no arrival"
+  }
+  set nominal [arrival $pin]
+  set nominal_early [early_arrival $pin]
+  lappend rows [list $pin $level ring ring_clk $late $early_value $nominal $nominal_early]
+}
+set sink_table [open [file rootname [session_setting CLOCK_TABLE]].sinks.tsv w]
+puts $sink_table "pin\tlevel\tkind\tclock\tlate_derated_ps\tearly_derated_ps\tlate_nominal_ps\tearly_nominal_ps\tfrom_mean_ps"
+foreach row $rows {
+  lassign $row pin owner kind clock late early_value nominal nominal_early
+  set offset [expr {$clock eq "clk" ? [format %.1f [expr {$late - $mean}]] : "-"}]
+  puts $sink_table [format "%s\t%s\t%s\t%s\t%.1f\t%.1f\t%.1f\t%.1f\t%s" $pin $owner $kind $clock $late $early_value \
+    $nominal $nominal_early $offset]
+}
+close $sink_table
 result unclocked $unclocked
 puts "SESSION DONE"

@@ -81,6 +81,10 @@ if {[info commands read_liberty] eq ""} {
             lassign $result - direction check slack start end
             item [expr {$slack >= 0}] "crossing $direction $check $name" "$slack ps from $start to $end"
           }
+          place {
+            lassign $result - check place slack start end
+            puts [format "INFO  worst %s path %s %s: %s ps from %s to %s" $place $check $name $slack $start $end]
+          }
           default {
             item 0 "session $name" "unparsed result '$result'"
           }
@@ -133,6 +137,50 @@ foreach {direction pins} $crossings {
       result crossing $direction $check [ps [$end slack]] [get_full_name [get_property $end startpoint]] \
         [get_full_name [get_property $end endpoint]]
     }
+  }
+}
+# WORST PATHS BY PLACE
+# The worst path of each of the worst endpoints of every path group, sorted by where its two
+# ends lie: both in one bank (inside), both in the top (top), or one on each side (across). The
+# worst of each place is written out in full. A report, not judged: the slack above is.
+sta::set_report_path_format full_clock_expanded
+set paths_file [session_setting FLAT_WORK]/[session_setting FLAT_MODE].[session_setting FLAT_CORNER].paths.txt
+set handle [open $paths_file w]
+puts $handle "Worst paths by place, mode [session_setting FLAT_MODE], corner $corner, flat netlist of both levels"
+close $handle
+foreach {check side} {setup max hold min} {
+  set ends [find_timing_paths -path_delay $side -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack]
+  set worst {}
+  foreach end $ends {
+    set start [get_full_name [get_property $end startpoint]]
+    set stop [get_full_name [get_property $end endpoint]]
+    set start_bank [expr {[regexp {^(u_bank\d)/} $start -> bank] ? $bank : ""}]
+    set stop_bank [expr {[regexp {^(u_bank\d)/} $stop -> bank] ? $bank : ""}]
+    if {$start_bank ne "" && $start_bank eq $stop_bank} {
+      set place inside
+    } elseif {$start_bank eq "" && $stop_bank eq ""} {
+      set place top
+    } else {
+      set place across
+    }
+    if {![dict exists $worst $place] || [$end slack] < [[dict get $worst $place] slack]} {
+      dict set worst $place $end
+    }
+  }
+  foreach place {inside across top} {
+    if {![dict exists $worst $place]} {
+      result place $check $place - "no path among the worst [llength $ends] endpoints" -
+      continue
+    }
+    set end [dict get $worst $place]
+    result place $check $place [ps [$end slack]] [get_full_name [get_property $end startpoint]] \
+      [get_full_name [get_property $end endpoint]]
+    set handle [open $paths_file a]
+    puts $handle "\n==== $check, worst path $place ([llength $ends] endpoints searched)"
+    close $handle
+    sta::redirect_file_append_begin $paths_file
+    sta::report_path_end $end
+    sta::redirect_file_end
   }
 }
 puts "SESSION DONE"
