@@ -116,3 +116,13 @@ One row a run that decided something. Slack in ps at SS unless marked, area in u
      - 0
      - bank 3,501, top 3,724
      - closure_001_clean_clone
+   * - foot_trial_001
+     - wfvbc, two changes to the foot band of global placement, on the release build
+     - the tree's hold repair (attempt 1, stopped by the 10% hold guard); the tree (attempt 2, stopped)
+     - met at placement
+     - 0
+     - not reached
+     - 0 at placement
+     - not run
+     - not reached
+     - foot_trial_001
