@@ -51,17 +51,17 @@ The plan was reviewed by working concrete request sequences, floorplan figures a
      - The clock targets left no room for on-chip variation. Sinks at 480 to 580 ps nominal land at 504 to 609 ps with the 5% derate, past the 595 ps limit.
      - serious
      - Targets are judged on late derated arrivals. Each level is held to a nominal budget for its share, and the budgets add up to 450 to 535 ps, 562 ps derated (specification, section Clocking).
-     - Clock report at every flop and SRAM clock pin, flat and for each level (closure_001): flat 476.9 to 538.3 ps late derated at SS and a window of 61.4 ps, both met. Each level within its budget: bank 226.8 to 278.1 ps, SRAM pins 5.5 ps before and 15.0 ps after the flops, top tree 230.0 to 238.2 ps, top flops 454.7 to 507.8 ps. Earlier runs missed the window (top_002, 115.2 ps, and top_003, 128.6 ps) until the top's tree buffers were fixed in place after balancing
+     - Clock report at every flop and SRAM clock pin, flat and for each level (closure_001 and release_001, the same figures): flat 476.9 to 538.3 ps late derated at SS and a window of 61.4 ps, both met. Each level within its budget: bank 226.8 to 278.1 ps, SRAM pins 5.5 ps before and 15.0 ps after the flops, top tree 230.0 to 238.2 ps, top flops 454.7 to 507.8 ps. Earlier runs missed the window (top_002, 115.2 ps, and top_003, 128.6 ps) until the top's tree buffers were fixed in place after balancing
    * - R9
      - The bottom and top edge pins did not fit the spine. The bottom edge's 867 pins need 83 um on M5 alone.
      - serious
      - Pins on M5 and M7 at two tracks, about 18 pins per um, with a spine about 60 um wide.
-     - Floorplan check (``scripts/check_floorplan.py``), 12 of 12 items pass on the bank of run bank_004, and the congestion map of the first top placement (top_001), whose global route has no overflow
+     - Floorplan check (``scripts/check_floorplan.py``), 12 of 12 items pass on the bank of run bank_004; in release_001 the design figures measure a spine of 59.51 um and channels of 5.04 um, and the top's 867 bottom pins route with no violation (sign-off routing and DRC pass)
    * - R10
      - The cell estimates did not match a count of the units.
      - minor
      - Sizes corrected in the specification. ``IN_FLIGHT`` is set from the first synthesis.
-     - First synthesis cell count
+     - First synthesis cell count (bank_001); placed counts of release_001 (specification, section Cell counts)
    * - S1
      - Fills can leave a gap in a version chain. If the backing map holds generations 2, 5 and 9 and the user fills 9 and then 2, a lookup at 6 returns generation 2's block.
      - serious
@@ -81,7 +81,7 @@ The plan was reviewed by working concrete request sequences, floorplan figures a
      - The plan gave the top's IR-drop check no figure for the banks' current, and the top's locked limits carry no power table.
      - minor
      - None. The sign-off tool adds each hardened block's own workload power to the top by default.
-     - The top's IR-drop sign-off run (closure_001): 1.78% (12.5 mV) with each bank's own 35.9 mW, against 2.0%
+     - The top's IR-drop sign-off run (closure_001 and release_001): 1.78% (12.5 mV) with each bank's own 35.9 mW, against 2.0%
    * - S5
      - After its reset the ring node could take a data flit in the middle of a packet as a header.
      - serious

@@ -8,3 +8,4 @@ Whitefish-VBC
    specification
    design_review
    integration
+   reports

@@ -3,7 +3,7 @@ Whitefish-VBC integration
 
 Whitefish-VBC is delivered as one hard block, ``wfvbc``, 268.272 um wide and 281.34 um tall (75,476 um²), with four hardened banks inside. Every signal pin is on the bottom or the top edge, over the 59.5 um spine between the bank columns, on M5 and M7. The block routes signals on M2 to M7 and carries its grid on M8 and M9.
 
-The figures below come from the clean-clone run closure_001, in which both levels say SIGNOFF PASS and whose bank is the same as bank_004's, except where another run is named. Figures that rest on the SRAMs' typical-only models are estimates (see Known weaknesses).
+The figures below come from the release run release_001 (``make signoff`` in a clean clone of commit 22a15b0, release 1.0), in which both levels pass ``signoff run --release``, except where another run is named. The clean-clone run closure_001 gave the same figures. Figures that rest on the SRAMs' typical-only models are estimates (see Known weaknesses).
 
 Pins
 ----
@@ -66,10 +66,12 @@ Clocks
      - Delivered
    * - ``clk``, every flop and SRAM clock pin
      - 476.9 to 538.3 ps, a window of 61.4 ps (limits 595 ps and 100 ps)
+   * - ``clk``, early derated at FF
+     - 236.1 ps at the earliest sink, 331.3 ps late derated at the latest
    * - ``ring_clk``, its 59 flops
-     - 64.5 to 66.7 ps (top_004)
+     - 64.9 to 66.6 ps; 33.8 ps early derated at FF
 
-The chip's clock tree must balance the registers that talk to the block to this insertion, because the port budgets assume that both sides see the clock at the same time. The per-level budgets that make up the ``clk`` insertion are given in the specification (section Clocking).
+The chip's clock tree must balance the registers that talk to the block to this insertion, because the port budgets assume that both sides see the clock at the same time. The per-level budgets that make up the ``clk`` insertion are given in the specification (section Clocking), the delivered figures by level and sink group in the clock and timing reports (section Clock report), and every sink's arrival in the clock report's full tables (``make clock-report``).
 
 Resets
 ------
@@ -177,5 +179,7 @@ Known weaknesses
 ----------------
 
 * The SRAMs have only a typical Liberty view, derated by 10% at SS. Every SRAM path and the power are estimates.
-* The foot of the spine is nearly full, so the top's detailed route takes about 95 minutes. A route repair stage stays in the flow for violations that the router leaves, and it was not needed in closure_001.
+* The foot of the spine is nearly full, so the top's detailed route takes 87 to 95 minutes. A route repair stage stays in the flow for violations that the router leaves; it was not needed in closure_001 or release_001. Filling the foot evenly cleared the crowding but took the top's hold cells to 10.0% of its area (foot_trial_001).
+* Inside the bank's port budgets the top's segment overruns in four places, each covered by the bank's own margin: the scan ports (which carry the chip's scan budget straight to the bank), ``init_done`` and ``free_count`` of ``u_bank2`` by 35.0 ps at setup, and the response of ``u_bank1`` by 5.3 ps at hold (specification, section Partition budgets as delivered). A bank rebuilt later must keep those margins.
+* Hold is met by 0.5 ps at FF in the top (a scan path between response FIFO flops) and by 4.2 ps in the bank alone (6.3 ps flat).
 * The bank's SRAM clock pins land up to 15 ps after its latest flop, which costs the hop loop about 42 ps (the loop keeps 39.0 ps at SS).

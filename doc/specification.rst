@@ -373,6 +373,201 @@ These budgets are the specification's assumption about the chip around the block
 
 Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output carries 4 fF. The resets pass synchronizers and get a bounded delay in the SDC. The scan ports are timed in mode ``shift``, in which both clocks run at 100 MHz.
 
+Partition budgets as delivered
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level was signed off against its own budgets: the bank against the port budgets above in its SDC, the top on the bank's timing views. The tables set every budget of a bank beside what each level delivered in the release run (release_001, commit 22a15b0). The sign-off figures come from that run; the port and clock figures by bank and group come from ``make port-budgets`` and ``make clock-report`` on its build. All are in ps unless marked.
+
+Port budgets, mode ``func``. *Inside* is the bank's own worst slack from or to the group on its SDC, the same for every bank. *Outside* is what the top leaves on its segment against the budget, from the flat netlist of both levels: for an input, the reference plus 550 ps less the data's arrival at the bank's edge; for an output, the latest time at which the bank may hand the data over for the top's capture to be met, less the time that the budget gives the bank. For hold, the same against a minimum of zero. *Flat* is the worst flat slack through the group's pins of any bank. The reference is the mean clock arrival at the bank's registers: 465.6 to 472.6 ps at SS and 273.2 to 291.9 ps at FF for the four banks.
+
+.. list-table:: Setup at SS
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12 12
+
+   * - Group
+     - Budget outside
+     - Inside
+     - Outside, u_bank0
+     - Outside, u_bank1
+     - Outside, u_bank2
+     - Outside, u_bank3
+     - Flat, worst
+   * - Request in
+     - 550
+     - 282.6
+     - 299.1
+     - 205.1
+     - 91.7
+     - 95.5
+     - 427.0
+   * - ``rst_n`` in
+     - 550
+     - 337.7
+     - 378.9
+     - 311.6
+     - 217.5
+     - 220.8
+     - 535.9
+   * - ``scan_in``
+     - 550
+     - 346.8
+     - -145.9
+     - -119.6
+     - -309.3
+     - -249.1
+     - 32.6
+   * - Response out
+     - 500
+     - 403.5
+     - 132.8
+     - 146.8
+     - 69.5
+     - 59.7
+     - 486.7
+   * - ``init_done``, ``free_count`` out
+     - 500
+     - 255.8
+     - 130.0
+     - 157.7
+     - -35.0
+     - 18.1
+     - 267.5
+   * - ``scan_out``
+     - 500
+     - 333.8
+     - -33.0
+     - -10.4
+     - -248.6
+     - -175.0
+     - 91.5
+
+.. list-table:: Hold at FF
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12 12
+
+   * - Group
+     - Budget outside
+     - Inside
+     - Outside, u_bank0
+     - Outside, u_bank1
+     - Outside, u_bank2
+     - Outside, u_bank3
+     - Flat, worst
+   * - Request in
+     - 0
+     - 12.7
+     - 51.9
+     - 85.7
+     - 117.0
+     - 124.3
+     - 81.8
+   * - ``rst_n`` in
+     - 0
+     - 22.0
+     - 68.7
+     - 105.1
+     - 151.2
+     - 148.7
+     - 101.7
+   * - ``scan_in``
+     - 0
+     - 5.0
+     - 55.3
+     - 42.2
+     - 130.0
+     - 86.8
+     - 64.9
+   * - Response out
+     - 0
+     - 30.4
+     - 4.4
+     - -5.3
+     - 43.4
+     - 57.9
+     - 14.1
+   * - ``init_done``, ``free_count`` out
+     - 0
+     - 54.4
+     - 44.3
+     - 16.0
+     - 133.8
+     - 114.1
+     - 55.8
+   * - ``scan_out``
+     - 0
+     - 45.1
+     - 44.9
+     - 28.5
+     - 144.9
+     - 125.7
+     - 57.7
+
+Every flat slack is positive, but the top's segment overruns its budget in four places, each covered by the bank's margin inside. No budget was moved: the bank is signed off against the split above, and a bank rebuilt later must keep the margins that these overruns use.
+
+* ``scan_in`` and ``scan_out``, setup. The top joins each bank's scan ports to its own scan ports, which carry the chip's budget of 500 ps, so the outside segment holds that budget and the spine's wire, up to 309 ps over. Inside, the bank uses about 184 ps of its 531 ps from ``scan_in`` and about 247 ps of its 581 ps to ``scan_out``, and the flat slack stays at 32.6 ps or more. In mode ``func`` these paths carry no data, since ``scan_en`` is held low; in mode ``shift`` the cycle is 10 ns.
+* ``init_done`` and ``free_count`` of u_bank2, setup, 35.0 ps over. The worst path runs from u_bank2's ``init_done`` to the register ring's answer register (``u_bridge_main/answer_data[2]``) in the foot band of the spine, beside the lower banks. The bank leaves 255.8 ps inside.
+* Response of u_bank1, hold, 5.3 ps short: the top's path from the bank's pin to the response FIFO is shorter than the budget's zero allows. The bank holds its outputs 30.4 ps beyond its own minimum.
+
+The outside figures read the data's arrival at the cells on the bank's side of its edge, so the few ps of wire inside the bank between its edge and those cells count against the outside.
+
+.. list-table:: Clock, late at SS unless marked
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Share
+     - Budget
+     - Delivered
+   * - Bank clock pin, from the ``clk`` port (nominal)
+     - 228 to 250
+     - u_bank0 238.2, u_bank1 230.0, u_bank2 234.0, u_bank3 234.2; early nominal at FF 123.8 to 142.6
+   * - Bank sinks, from the bank's clock pin (nominal)
+     - 222 to 285
+     - 226.8 to 278.1 (flops 232.3 to 263.1, SRAM pins 226.8 to 278.1)
+   * - Top's own flops (nominal)
+     - 452 to 520
+     - 454.7 to 507.8
+   * - Every sink, flat, derated
+     - at most 595, window at most 100
+     - 476.9 to 538.3, window 61.4; early derated at FF 236.1 to 291.0
+   * - ``ring_clk`` sinks, flat, derated
+     - none set
+     - 64.9 to 66.6
+
+.. list-table:: Other budgets
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - Budget
+     - Bank, each
+     - Top
+   * - Static IR drop, own share (sign-off)
+     - bank 1.0%, top 2.0%
+     - 0.49% (3.4 mV)
+     - 1.78% (12.5 mV), with each bank's 35.9 mW
+   * - Hold cells, share of standard-cell area
+     - under 10%
+     - 6.08% (2,921 cells)
+     - 8.85% (3,231 cells)
+   * - SLVT share of standard cells
+     - at most 32%
+     - 27.2%
+     - 19.0%; 25.8% of the whole block
+   * - Placed standard cells, without taps and fill
+     - 25,000 and 13,000 planned; 23,000 and 16,000 corrected
+     - 24,903
+     - 20,343; 119,955 in the whole block
+   * - Standard-cell area, die
+     - 
+     - 3,500.8 um², die 102.33 x 136.08 um
+     - 3,724.1 um², die 268.272 x 281.34 um
+   * - Utilization at the floorplan
+     - 53% (bank)
+     - 53.0%
+     - 
+
+Two budgets were moved, each with its reason in its own section: the clock shares (section Clocking), set around what the bank's tree delivers, since the bank was not built to the plan's aims; and the planned cell counts (section Cell counts), corrected after the first synthesis. The port budgets, the IR shares, the hold-cell and SLVT limits and the outlines are as planned.
+
 Clocking
 --------
 
@@ -407,13 +602,13 @@ Each level is given a budget for its own share, nominal at the slow corner, whic
      - 452 to 520
      - 454.7 to 507.8
 
-The delivered figures are those of the clean-clone run closure_001, whose bank is the same as bank_004's.
+The delivered figures are those of the clean-clone runs closure_001 and release_001, which gave the same figures. closure_001's bank was the same as bank_004's byte for byte.
 
 The budgets add as follows.
 
 * Earliest sink: 228 + 222 = 450 ps. Latest: 250 + 285 = 535 ps. The top's own flops lie inside that range. The window before derate is 85 ps.
 * With the 5% late derate the latest sink lands at 535 x 1.05 = 562 ps, 33 ps under the limit of 595 ps, and the window at 89 ps, 11 ps under the limit of 100 ps.
-* Measured flat in closure_001, late derated at SS: 476.9 to 538.3 ps, a window of 61.4 ps, which leaves 57 ps and 39 ps.
+* Measured flat in closure_001 and release_001, late derated at SS: 476.9 to 538.3 ps, a window of 61.4 ps, which leaves 57 ps and 39 ps.
 
 A plan that aimed at 480 to 580 ps nominal would land at 504 to 609 ps derated and miss the limit. The targets are therefore set on derated arrivals.
 
@@ -572,7 +767,7 @@ Placement adds tap cells, buffers, the clock tree and hold buffers to the synthe
 
 The allocator alone takes about 9,600 cells, so the unit count of 14,000 a bank was low. With the top at about 16,000 cells at 12, the block places at about 100,000 cells before the clock tree and hold buffers, against 113,000 at 8 (about 87,000). ``IN_FLIGHT`` is therefore 12. The planned sizes become about 23,000 placed cells a bank and 16,000 in the top, with the hold buffers and the clock tree still to come.
 
-The routed levels (bank_004, top_004) place 24,903 standard cells in each bank and 20,348 in the top, 119,960 in all, without taps and fill. The top exceeds the planned 13,000 (and the corrected 16,000) mostly through cells that synthesis does not count.
+The routed levels (bank_004, top_004) place 24,903 standard cells in each bank and 20,348 in the top, 119,960 in all, without taps and fill. The release run (release_001) places 24,903 in each bank and 20,343 in the top, 119,955 in all (``make design-figures``); the split by origin below was counted on bank_004 and top_004 and has not been counted again on the release run. The top exceeds the planned 13,000 (and the corrected 16,000) mostly through cells that synthesis does not count.
 
 .. list-table:: Placed cells by origin, without taps and fill (bank_004, top_004)
    :header-rows: 1

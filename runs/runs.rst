@@ -116,6 +116,16 @@ One row a run that decided something. Slack in ps at SS unless marked, area in u
      - 0
      - bank 3,501, top 3,724
      - closure_001_clean_clone
+   * - release_001
+     - both, ``make signoff`` in a clean clone of 22a15b0 (release 1.0)
+     - GDS and views of both levels, ``signoff run --release`` passes on both, every own check passes
+     - bank +15.1, top +68.8 (sign-off)
+     - 0
+     - bank +4.2 (FF), top +0.5 (FF)
+     - 0
+     - 0
+     - bank 3,501, top 3,724
+     - release_001
    * - foot_trial_001
      - wfvbc, two changes to the foot band of global placement, on the release build
      - the tree's hold repair (attempt 1, stopped by the 10% hold guard); the tree (attempt 2, stopped)

@@ -2,36 +2,52 @@
 
 Whitefish-VBC is the snapshot-aware extent-map cache of a storage DPU. It maps a volume, a 4 KiB-block extent and a snapshot generation to a 36-bit physical block number. Requests arrive on a 112-bit valid/ready port and responses leave on a 72-bit port, out of order by tag. Four hardened bank partitions (`wfvbc_bank`, each with four 128x64 tag SRAMs and four 256x64 version-pool SRAMs) sit around a top spine (`wfvbc`) that hashes requests to the banks, merges their responses, carries a neighbour's 576-bit write-data bus through two flop stages and holds the block's node on the 16-bit register ring. The target is ASAP7 at 900 MHz.
 
-![Routed bank partition](doc/images/wfvbc_bank_route.png)
+![Routed bank partition, run release_001](doc/images/wfvbc_bank_route.png)
 
-![Routed top, run closure_001](doc/images/wfvbc_route.png)
+![Routed top, run release_001 (the same picture as closure_001's)](doc/images/wfvbc_route.png)
+
+## Release 1.0
+
+Release 1.0 is commit **22a15b0**. Run release_001 is `make signoff` in a clean clone of that commit: it built both levels to GDS and views, ran `signoff run --release` on each level (every check, with the release bars: any open item fails) and the project's own checks, and ended with `MAKE SIGNOFF: every step passed`. Both levels say SIGNOFF PASS under `--release`, every own check passes, and `signoff/pending` is empty. Every figure equals that of the earlier clean-clone run closure_001 (commit ee4cb31, the same layout inputs). The RTL is frozen at commit 717a741. The runs are described in `runs/`, release_001 in `runs/release_001.rst` with its excerpts in `runs/release_001/`.
+
+To build the release:
+
+```sh
+git checkout 22a15b0
+ln -s /var/cache/SOME_EMPTY_FOLDER build   # about 6.5 GB of outputs
+make signoff                               # about 3.5 hours on 15 cores, 8 threads a flow step
+```
+
+The hand-off views are then in `build/wfvbc/views` and `build/wfvbc_bank/views` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, SDC for each mode), the sign-off reports in `build/signoff/LEVEL`, and the own checks in `build/own_checks`. `doc/integration.rst` lists each view with how it was checked.
+
+Later commits change only documents, run records and report scripts (`make clock-report`, `make flat-timing` and `make port-budgets` write fuller reports, with the same judgement); none changes an input of the layout, so `make signoff` at 22a15b0 stays reproducible.
 
 ## Targets and results
 
-The RTL is frozen at commit 717a741. The figures come from run closure_001: `make signoff` in a clean clone of commit ee4cb31, which built both levels to GDS and views, ran the sign-off command on each level and the project's own checks. Both levels say SIGNOFF PASS, every own check passes, and `signoff/pending` is empty. The bank's databases are the same byte for byte as bank_004's. The runs are described in `runs/`.
+The figures come from run release_001 (commit 22a15b0).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.111 ns | bank +15.1 ps (sign-off); top +68.8 ps (sign-off); flat across both levels +15.1 ps | closure_001 |
-| Hold at every corner, 8 ps uncertainty | 0 ps slack | bank +4.2 ps at FF, +11.1 ps at SS (sign-off); top +0.5 ps at FF, +10.7 ps at SS (sign-off); flat +0.5 ps at FF, +10.7 ps at SS | closure_001 |
-| Ring clock 100 MHz, scan shift 100 MHz | 10 ns | bank shift +7.7 ns setup, +4.2 ps hold; top shift setup +5.6 ns, shift hold +0.5 ps at FF | closure_001 |
-| Port budgets (request 500 ps, response 445 ps, bus 555 ps, ring 4 ns) | as listed | sign-off sdc and constrained checks pass on both levels | closure_001 |
-| Insertion delay at every flop and SRAM clock pin | at most 595 ps | flat 476.9 to 538.3 ps late derated at SS; each level within its budget (specification, section Clocking) | closure_001 |
-| Skew across both levels | at most 100 ps | flat 61.4 ps; top port skew 25.8 ps against 55.6 ps (sign-off) | closure_001 |
-| Hold buffers | under 10% of cell area | bank 2,921 cells, 6.08%; top 3,231 cells, 8.85% | closure_001 |
-| SLVT share | at most 32% of cells | bank 27.2%; top 19.0%; whole block 25.8% | closure_001 |
-| Partition utilization at start | 53% | 53.0% | closure_001 |
-| Plain channels between partitions | at most 10 um | 5.04 um | closure_001 |
-| Static IR drop per rail (bank 1.0%, top 2.0%) | 3% in total | bank 0.49% (3.4 mV); top 1.78% (12.5 mV), with each bank's own power (sign-off) | closure_001 |
-| Accepts per 1,000 cycles (workload run) | at least 990 | 1,000 | closure_001, bench `workload` |
-| Head-hit latency | at most 10 cycles | 9 cycles | closure_001, bench `latency` |
-| Mutants caught (top draw, bank draw) | 85% of 30, 70% of 20 | 29/30 and 19/20 on both levels | closure_001 |
+| Main clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.111 ns | bank +15.1 ps (sign-off); top +68.8 ps (sign-off); flat across both levels +15.1 ps | release_001 |
+| Hold at every corner, 8 ps uncertainty | 0 ps slack | bank +4.2 ps at FF, +11.1 ps at SS (sign-off); top +0.5 ps at FF, +10.7 ps at SS (sign-off); flat +0.5 ps at FF, +10.7 ps at SS | release_001 |
+| Ring clock 100 MHz, scan shift 100 MHz | 10 ns | bank shift +7.7 ns setup, +4.2 ps hold; top shift setup +5.6 ns, shift hold +0.5 ps at FF | release_001 |
+| Port budgets (request 500 ps, response 445 ps, bus 555 ps, ring 4 ns) | as listed | sign-off sdc and constrained checks pass on both levels | release_001 |
+| Insertion delay at every flop and SRAM clock pin | at most 595 ps | flat 476.9 to 538.3 ps late derated at SS; each level within its budget (specification, section Clocking) | release_001 |
+| Skew across both levels | at most 100 ps | flat 61.4 ps; top port skew 25.8 ps at SS and 28.3 ps at FF against 55.6 ps (sign-off) | release_001 |
+| Hold buffers | under 10% of cell area | bank 2,921 cells, 6.08%; top 3,231 cells, 8.85% | release_001 |
+| SLVT share | at most 32% of cells | bank 27.2%; top 19.0%; whole block 25.8% | release_001 |
+| Partition utilization at start | 53% | 53.0% | release_001 |
+| Plain channels between partitions | at most 10 um | 5.04 um | release_001 |
+| Static IR drop per rail (bank 1.0%, top 2.0%) | 3% in total | bank 0.49% (3.4 mV); top 1.78% (12.5 mV), with each bank's own power (sign-off) | release_001 |
+| Accepts per 1,000 cycles (workload run) | at least 990 | 1,000 | release_001, bench `workload` |
+| Head-hit latency | at most 10 cycles | 9 cycles | release_001, bench `latency` |
+| Mutants caught (top draw, bank draw) | 85% of 30, 70% of 20 | 29/30 and 19/20 on both levels | release_001 |
 | RTL coverage | 90% lines and branches | 99.8% lines, 97.9% branches (bank sign-off run) | bank_004 |
-| Placed cells (planned 113,000) | estimate | bank 24,903 each; top 20,343; whole block 119,955 | closure_001 |
+| Placed cells (planned 113,000) | estimate | bank 24,903 each; top 20,343; whole block 119,955 | release_001 |
 
 ## Status
 
-The design is signed off. One `make signoff` from a clean clone at commit ee4cb31 (closure_001) gave SIGNOFF PASS on the bank and on the top, every own check passed (flat timing, clock report, design figures, four-state simulation), the whole-block scan shift passed, and `signoff/pending` is empty. The bank also passes `signoff run --release` in that build. Later commits change only documents and report scripts.
+Release 1.0 (commit 22a15b0) is signed off. One `make signoff` from a clean clone of it (release_001) gave SIGNOFF PASS under `signoff run --release` on the bank and on the top, every own check passed (flat timing, clock report, design figures, four-state simulation), the whole-block scan shift passed, and `signoff/pending` is empty. The same figures came from closure_001 at ee4cb31.
 
 Closed:
 - the interface specification, the specification, the design review table, and the reference model with its tests (48 pass);
@@ -42,19 +58,21 @@ Closed:
 - the top: scan stitching of its eight chains, the whole-block scan shift simulation, its tree with bank trunks, branch balancing and its buffers fixed in place after the tree, buffers at every bank output, hold repair that leaves 60 ps of setup, an ECO that swaps threshold voltages, its hand-off views, and SIGNOFF PASS;
 - flat timing across both levels in both modes at SS and FF, and the flat clock: insertion 476.9 to 538.3 ps late derated at SS (limit 595 ps), a window of 61.4 ps (limit 100 ps);
 - the clock budgets of each level, set in the specification (section Clocking) around what the levels deliver and held by the clock report;
+- the hand-off: the views of both levels with SPEF at each corner, the per-partition budgets beside what each level delivered (specification, section Partition budgets as delivered), the clock report with every sink's arrival and a summary by sink group, flat timing with the worst paths inside a bank, across the boundary and in the top (`doc/reports.rst`), and the integration notes, all from release_001;
 - the frozen outlines (bank 102.33 x 136.08 um, top 268.272 x 281.34 um), which both floorplans now keep;
 - the cause of top_004's leftover route shorts (a signal on M7 over u_bank0's edge with vias onto the bank's M6 blockage), removed by an M7 routing blockage over every bank: the top's detailed route now ends with no violation by itself (95.5 minutes).
 
 Open:
-- the foot of the spine is 93% to 98% full in its densest 10 um squares, because the top's global placement step scales the placer's heights into its band rather than filling the band evenly. The detailed router's first pass leaves about 17,000 violations there, mostly on M2 and M3, and the top's detailed route takes about 95 minutes;
+- the foot of the spine is 93% to 98% full in its densest 10 um squares, because the top's global placement step scales the placer's heights into its band rather than filling the band evenly. The detailed router's first pass leaves about 17,000 violations there, mostly on M2 and M3, and the top's detailed route takes 87 to 95 minutes. Filling the band evenly cleared the crowding but took the top's hold cells to 10.0% of its area, and a fill cap by row cleared nothing (foot_trial_001); the tree's skew must come down first;
 - hold cells: the top's 3,231 (8.85% of its cell area) are mostly on scan (1,841, most between response-FIFO flops) and on `dma_wd_in` into stage 1 (1,152), both from clock skew that the top's tree could remove (`make hold-classes`);
+- inside the bank's port budgets, the top's segment overruns in four places, each covered by the bank's margin inside with positive flat slack: the scan ports (up to 309 ps; they carry the chip's scan budget straight to the banks), `init_done`/`free_count` of `u_bank2` (35.0 ps at setup) and the response of `u_bank1` (5.3 ps at hold). No budget was moved; a rebuilt bank must keep those margins (specification, section Partition budgets as delivered);
 - the bank's SRAM clock pins land up to 15 ps after its latest flop, which costs the hop loop about 42 ps (39.0 ps of slack left at SS, `make hop-loop`); the delay steps at the SRAM pins are about 40 ps;
 - four mutants survive. Two change only which free index the allocator hands out, one flips a spare tag bit, and one adds pool reads that no output uses. The specification leaves all four unobservable at the ports;
 - the top's tree step takes 23 to 28 minutes, most of it in trials of its delay steps;
-- the route repair stage stays in the flow as a guard and logs when it acts (it passed through in closure_001);
+- the route repair stage stays in the flow as a guard and logs when it acts (it passed through in closure_001 and release_001). Its pass-through copies the database with the input's date, so each later `make` call reruns it (0 s);
 - the top's hold at FF is met by 0.5 ps, and the top's own flops start 2.7 ps inside their budget (454.7 ps against 452 ps);
-- `runs/signoff.csv` holds top_004's figures, which closure_001's record check found within its 2% bounds;
-- release 1.0 has not been made: the top's `signoff run --release`, the full clock and flat-timing reports and the per-partition budget section are still to come.
+- `runs/signoff.csv` holds top_004's figures, which the record checks of closure_001 and release_001 found within their 2% bounds;
+- ASAP7 has one extraction rule set, so the SPEF of the three corners are the same file; the top's own Liberty and LEF views have not been read by any run; the SRAMs' typical-only models make every SRAM arc, the SRAMs' power and the IR drop estimates.
 
 Sign-off is the machine's `signoff` command: only its SIGNOFF PASS counts. The project's own checks (`make own-checks`) cover what it does not measure: flat timing across both levels, insertion and skew at every sink, utilization, channels, SLVT share, hold-buffer area and a four-state reset simulation.
 
@@ -67,11 +85,11 @@ The test command is `make ci` (CI calls it through `.ci/run`). It runs the refer
 | `make LEVEL=wfvbc_bank place` | bank synthesis, floorplan, grid, scan swap, placement and scan stitching |
 | `make LEVEL=wfvbc_bank gds views` | bank clock tree, repair, routing, ECO, fill, GDS and hand-off views in `build/wfvbc_bank/views` |
 | `make LEVEL=wfvbc gds views` | the top on the bank's views, through GDS and its own views |
-| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each level and the project's own checks (outside CI, a few hours) |
+| `make signoff` | both levels from a clean checkout to GDS and views, then `signoff run --release` on each level, the views' SPEF at each corner, and the project's own checks (outside CI, about 3.5 hours) |
 | `make LEVEL=wfvbc_bank scan-shift`, `make LEVEL=wfvbc scan-shift-top` | zero-delay shift through every chain of the bank, or of the whole block |
 | `make model` | the two Murphi models (outside CI, about 4 minutes) |
 | `make own-checks` | flat timing, clock report, design figures, four-state simulation |
-| `make hold-classes`, `make hop-loop` | reports: hold cells of both levels by path class, and the bank's hop loop with its SRAM clock arrivals |
+| `make hold-classes`, `make hop-loop`, `make port-budgets` | reports: hold cells of both levels by path class, the bank's hop loop with its SRAM clock arrivals, and the bank's port budgets beside what each level delivered |
 | `make check-floorplan` | floorplan and scan targets of a placed level |
 
 Outputs go to `build/`, which should be a link to a cache folder. Every result is rebuilt from the committed files.
@@ -81,7 +99,8 @@ Tools that the project needs, as installed on the build machine: the `signoff` c
 ## Documents
 
 - `doc/interface.rst`: ports, request and response words, function, ordering, ring protocol, registers and resets.
-- `doc/specification.rst`: units, pipeline, budgets, clocking, floorplan and power.
+- `doc/specification.rst`: units, pipeline, budgets and what each level delivered against them, clocking, floorplan and power.
 - `doc/design_review.rst`: the review findings with their tests and runs.
 - `doc/integration.rst`: notes for chip integration.
+- `doc/reports.rst`: the clock report, flat timing and port budgets of the release.
 - `runs/runs.rst`: the table of runs, with a record of each.
