@@ -1,7 +1,7 @@
 Whitefish-VBC clock and timing reports
 ======================================
 
-These are the project's own reports on the released design, beside the sign-off runs of each level. All figures come from the build of the release run release_001 (``make signoff`` in a clean clone of commit 22a15b0), read by the report scripts of commit e7b4fd0 after the run had ended. The release commit's own checks gave the same verdicts and judged figures in the run itself. Short excerpts are committed in ``runs/release_001``; the full reports are written into ``build/own_checks`` by the make targets named below.
+These are the project's own reports on the released design, beside the sign-off runs of each level. All figures come from the build of the release run release_001 (``make signoff`` in a clean clone of commit 22a15b0), read by the report scripts of the commits after the release (e7b4fd0, and the next commit for the pass-through group of the clock report) after the run had ended. The release commit's own checks gave the same verdicts and judged figures in the run itself. Short excerpts are committed in ``runs/release_001``; the full reports are written into ``build/own_checks`` by the make targets named below.
 
 Clock report
 ------------
@@ -36,12 +36,18 @@ Arrivals count from the ``clk`` port with its driver, or from the bank's clock p
      - 61.4
      - 256.0
      - 328.0
-   * - Top flops, pass-through stages included
-     - 5,215
+   * - Top flops, without the pass-through stages
+     - 4,063
      - 477.5 to 533.2
      - 55.7
      - 236.1
      - 331.3
+   * - Pass-through stages (``u_passthrough``)
+     - 1,152
+     - 496.7 to 526.3
+     - 29.6
+     - 265.6
+     - 324.6
    * - Every ``clk`` sink
      - 21,787
      - 476.9 to 538.3
@@ -83,12 +89,18 @@ Arrivals count from the ``clk`` port with its driver, or from the bank's clock p
      - 8.6
      - 117.6
      - 154.0
-   * - Top flops
-     - 5,215
+   * - Top flops, without the pass-through stages
+     - 4,063
      - 477.5 to 533.2
      - 55.7
      - 236.1
      - 331.3
+   * - Pass-through stages
+     - 1,152
+     - 496.7 to 526.3
+     - 29.6
+     - 265.6
+     - 324.6
 
 The budgets of each level are judged on late nominal arrivals at SS (specification, section Clocking): the bank's sinks at 226.8 to 278.1 ps, the bank clock pins at 230.0 to 238.2 ps and the top's flops at 454.7 to 507.8 ps, all inside. The latest sink is the clock pin of ``u_bank0``'s first pool SRAM, whose offset from the mean is +35.5 ps; the latest flop is ``u_dispatch/bank_req_valid[3]`` (+30.4 ps). The pass-through stages are among the top's latest flops (``u_passthrough/stage``, +23.5 ps). The top alone gives its flops the same arrivals as the flat run, since both read the same extracted parasitics of the top. The load of the SRAM clock pins comes from the SRAMs' typical-only models.
 

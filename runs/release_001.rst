@@ -36,7 +36,7 @@ The short excerpts committed with this record are in ``runs/release_001``:
    * - ``port_budgets.tsv``
      - The bank's port budgets beside what each side delivered, for every group and bank
 
-The clock report's full sink tables and summary by group, the flat-timing path reports and the port budgets come from the scripts of commit e7b4fd0 (``make clock-report``, ``make flat-timing``, ``make port-budgets``), run on this run's build after it ended. Those scripts judge exactly as the release commit's do, and both gave the same verdicts and judged figures; the release commit's own checks, run by ``make signoff``, do not write the new tables.
+The clock report's full sink tables and summary by group, the flat-timing path reports and the port budgets come from the scripts of commit e7b4fd0 (``make clock-report``, ``make flat-timing``, ``make port-budgets``), run on this run's build after it ended; the clock report's summary by group was run again with the next commit's script, which counts the pass-through stages apart. Those scripts judge exactly as the release commit's do, and both gave the same verdicts and judged figures; the release commit's own checks, run by ``make signoff``, do not write the new tables.
 
 Time
 ----
