@@ -31,14 +31,27 @@ set_input_delay {*}$outside -max 550 $request_ports
 set_input_delay {*}$outside -min 0 $request_ports
 
 # RESPONSE INTERFACE
-set response_ports [get_ports {resp_valid resp_data[*] init_done free_count[*]}]
+# The top catches the response in its FIFOs a short wire from the bank's
+# edge, so the bank holds its response 15 ps past the reference (a minimum
+# of -15 ps), and the top's segment needs that much less of its own.
+set response_ports [get_ports {resp_valid resp_data[*]}]
 set_output_delay {*}$outside -max 500 $response_ports
-set_output_delay {*}$outside -min 0 $response_ports
+set_output_delay {*}$outside -min -15 $response_ports
+
+# STATUS
+# init_done and free_count cross the spine to the register bridge at its
+# foot, so the top's segment gets 640 ps and the bank the rest.
+set status_ports [get_ports {init_done free_count[*]}]
+set_output_delay {*}$outside -max 640 $status_ports
+set_output_delay {*}$outside -min 0 $status_ports
 
 # SCAN PORTS
-# The scan ports carry no data in functional mode. They keep the interface
-# budgets, so every path through them stays constrained without an exception.
-set_input_delay {*}$outside -max 550 [get_ports {scan_in[*]}]
+# The scan ports carry no data in functional mode, and stay timed so that
+# every path through them is constrained without an exception. The top joins
+# them to its own scan ports, which carry the chip's budget of 500 ps, over
+# the spine's wire, so the top's segment gets 880 ps in and 790 ps out and
+# the bank the rest.
+set_input_delay {*}$outside -max 880 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 790 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -30,14 +30,20 @@ set request_ports [get_ports {req_valid req_data[*] rst_n}]
 set_input_delay {*}$outside -max 550 $request_ports
 set_input_delay {*}$outside -min 0 $request_ports
 
-# RESPONSE INTERFACE
-set response_ports [get_ports {resp_valid resp_data[*] init_done free_count[*]}]
+# RESPONSE INTERFACE AND STATUS
+# As in functional mode.
+set response_ports [get_ports {resp_valid resp_data[*]}]
 set_output_delay {*}$outside -max 500 $response_ports
-set_output_delay {*}$outside -min 0 $response_ports
+set_output_delay {*}$outside -min -15 $response_ports
+set status_ports [get_ports {init_done free_count[*]}]
+set_output_delay {*}$outside -max 640 $status_ports
+set_output_delay {*}$outside -min 0 $status_ports
 
 # SCAN
+# The top joins the scan ports to its own, which carry the chip's 2 ns
+# shift budget, over the spine's wire, so the top's segment gets 3 ns.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -max 2000 $scan_inputs
+set_input_delay {*}$outside -max 3000 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 2000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 3000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

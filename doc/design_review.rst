@@ -102,3 +102,103 @@ The plan was reviewed by working concrete request sequences, floorplan figures a
      - minor
      - None. The interface specification counts that entry with the background frees, whose timing is not specified.
      - ``alloc``
+
+Clock and scan plan, release 1.1
+--------------------------------
+
+The clock and scan plan of release 1.1 (specification, sections Clocking and Resets and scan) was read on its own against the statement of work, working the hold of a port register at FF, the bank pins' arrival, the 595 ps limit and the 100 ps window, the port-skew bar and chain steps across a clock gate through it. The first draft moved the port registers 40 ps ahead of the reference at FF. Each row gives what that read found and what the plan now says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - C1
+     - 40 ps ahead of the reference at FF is about 70 ps at SS, past sign-off's port-skew bar of 55.6 ps at SS.
+     - serious
+     - The aim is set once, at SS late derated: stage 1's middle 35 ps ahead of the middle of the top's ungated flops.
+     - Sign-off's clock check (port skew) and ``make clock-report``, release_002
+   * - C2
+     - The same move put stage 1 near 430 ps derated at SS, which opened the window across both levels to 103 to 111 ps.
+     - serious
+     - With the aim at SS, stage 1 lands near 470 ps and the window near 68 ps. The clock report gives the port registers as a sink group of their own.
+     - ``make clock-report``, release_002
+   * - C3
+     - The port registers would fall under the top flops' budget of 452 to 520 ps, so the budget sums no longer held.
+     - serious
+     - The clock budget table gives the port registers a line of their own, 440 to 480 ps nominal, which keeps the budgeted window at 99.8 ps derated.
+     - Specification, section Clocking
+   * - C4
+     - The plan did not say where the port registers join the tree, nor how they reach their aim.
+     - minor
+     - They hang on the ``clk`` port's net through a tree of their own, with a chain of delay steps ahead of its root, stepped to the aim as the bank pins are.
+     - Tree step report, tree_trial_001
+   * - C5
+     - The hold formula mixed nominal and derated arrivals, left out the library hold, and applied the derate to a figure that was already derated.
+     - minor
+     - The formula is written on nominal FF arrivals with both derates, the uncertainty and the library hold. Stage 1's need falls from about 42 ps at the mean to about 21 ps at the aim.
+     - Specification, section Clocking
+   * - C6
+     - An earlier stage 1 takes as much from the hold of stage 1 to stage 2.
+     - minor
+     - Stage 2 stands at the head of the spine, so the path carries the spine's wire. Hold repair after the tree checks it, and the hold-class report counts its cells.
+     - ``make hold-classes``, release_002
+   * - C7
+     - Moving the request port's register would move its hold cells to the dispatch register a short wire away.
+     - minor
+     - The request port's register stays on the register tree.
+     - Specification, section Clocking
+   * - C8
+     - "Flops that an input port reaches with no flop between" also takes the flops behind ``resp_ready`` and the ring inputs.
+     - minor
+     - The group is the flops whose D input ``dma_wd_in`` reaches through buffers and inverters only, 576 flops.
+     - Tree step report, tree_trial_001
+   * - C9
+     - The setup cost of the move on ``dma_wd_in`` was not given.
+     - minor
+     - About 35 ps at SS against the 555 ps budget. The top's setup slack on the group must stay at 30 ps or more.
+     - Sign-off's setup check, release_002
+   * - C10
+     - A step between leaves within the 5 ps tier also carries the derate on the tree that the two leaves do not share, so it can miss hold.
+     - minor
+     - Such steps are left to hold repair. The ordering stage reports every step up, before and after, chain by chain.
+     - Scan order report, scan_trial_001 and release_002
+   * - C11
+     - With the first flop on the latest leaf, the path from ``scan_in`` could cross the bank. The first bank trial showed it: 2.9 ps of setup short from ``scan_in[1]`` at global route.
+     - serious
+     - The first flop is the one nearest ``scan_in`` and the last the one nearest ``scan_out``.
+     - scan_trial_001
+   * - C12
+     - A synchronizer's first stage moves with its second stage, so the step into it may go up.
+     - minor
+     - None. There are two such pairs in the top and none in the bank, and hold repair covers them.
+     - Scan order report
+   * - C13
+     - The bank is rebuilt without restating the margins that it must keep for the top's overruns.
+     - serious
+     - The bank's port budgets are split again so that each side meets its share (section Partition budgets as delivered), and the port-budget report covers both modes.
+     - ``make port-budgets``, release_002
+   * - C14
+     - Balancing the FIFO's gated flops against its ungated ones would delay the flops that catch the banks' response, whose flat hold is the thinnest crossing.
+     - minor
+     - The gated flops stay where the builder puts them. Only a leaf far slower than its siblings is split.
+     - tree_trial_001
+   * - C15
+     - The first draft aimed the SRAM clock pins within 20 ps of the flop mean, which release 1.0's SRAM pins did not meet.
+     - minor
+     - The SRAM pins keep the budget of 20 ps beyond the flops' range.
+     - ``make clock-report``, release_002
+   * - C16
+     - Nothing checked the bank pins after the tree change.
+     - minor
+     - The port registers' tree joins the port's net after the bank trunks are balanced, and the clock report gives each bank pin against 228 to 250 ps.
+     - ``make clock-report``, release_002
+   * - C17
+     - The plan did not say how many hold cells it would save.
+     - minor
+     - The plan gives the expected hold cells by group.
+     - ``make hold-classes``, release_002

@@ -601,6 +601,10 @@ Each level is given a budget for its own share, nominal at the slow corner, whic
      - 470 to 555
      - 452 to 520
      - 454.7 to 507.8
+   * - Top port registers (pass-through stage 1), from release 1.1
+     - 
+     - 440 to 480
+     - 
 
 The delivered figures are those of the clean-clone runs closure_001 and release_001, which gave the same figures. closure_001's bank was the same as bank_004's byte for byte.
 
@@ -616,6 +620,79 @@ A plan that aimed at 480 to 580 ps nominal would land at 504 to 609 ps derated a
 
 Clock gates are ``wfvbc_clock_gate`` cells, which synthesis maps onto ``ICGx1_ASAP7_75t_R``. Their ``test_enable`` is ``scan_en``, which keeps every gated flop clocked during shift.
 
+Clock plan by sink group (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 met every clock target, but its hold repair paid for skew between neighbouring flops: 3,231 hold cells in the top (8.85% of its cell area) and 2,921 in a bank (6.08%). This plan sets which sinks share which subtree, so that a hold path's launch and capture share a leaf, or the capture side is the earlier one, wherever the design lets them. Hold is judged at FF with 8 ps of uncertainty and a 5% derate each way on cells and wires. Common-path pessimism is removed up to the last buffer that both clocks pass, so two flops on one leaf net differ only by their leaf wire, and two flops on different leaves carry the derate on every stage after their branch point, about 1 ps for each 10 ps of tree that they do not share.
+
+Every arrival below is late derated at SS unless marked, as the clock targets are.
+
+.. list-table:: Sink groups and their subtrees
+   :header-rows: 1
+   :widths: 20 34 46
+
+   * - Group
+     - Subtree
+     - Aim
+   * - Bank flops, ungated and gated
+     - The builder's register tree from the bank's clock pin, with each clock gate's subtree on it
+     - As in release 1.0 (budget table above). The bank's hold cells are taken back by the chain order (section Resets and scan), which its tree already allows.
+   * - Bank SRAM clock pins
+     - One buffer each, on an ungated register-tree net
+     - Within the budget of 20 ps beyond the flops' range, as in release 1.0.
+   * - Top flops, ungated
+     - The builder's register tree behind the register chain (``clk_balance_registers_*``) at the foot
+     - The middle of the top's flop range at the middle of the banks' sink range, as in release 1.0.
+   * - Top flops behind a clock gate (response FIFO entries, registers)
+     - The gate's subtree, on the register tree
+     - Left where the builder puts them. The FIFO entry flops capture the banks' response, whose flat hold is the thinnest of the bank crossings (14.1 ps in release 1.0), so they are not delayed. A leaf that takes more than 15 ps longer than the median leaf, from its buffer's input to its latest sink, is split in two, each buffer taking the half of the sinks nearest it. In release 1.0 one leaf under a FIFO (``clkbuf_leaf_80_clk_regs``) took 76.7 ps where its siblings took 16 to 20 ps.
+   * - Top port registers
+     - Leaf buffers of their own on the ``clk`` port's net, with a chain of delay steps ahead of their root
+     - Pass-through stage 1 (576 flops), found as the flops whose D input ``dma_wd_in`` reaches through buffers and inverters only. Their middle arrival is aimed 35 ps ahead of the middle of the top's ungated flops.
+   * - Pass-through stage 2 and the other port registers
+     - The register tree
+     - Unchanged. Stage 2 launches ``dma_wd_out`` at the head of the spine, where a later launch only helps the outputs' hold. The request port's register stays too, since its fan-out, the dispatch register, sits a short wire away and would take the hold cells instead.
+   * - Bank clock pins
+     - Trunks of their own from the port, as in release 1.0
+     - 228 to 250 ps nominal at SS (budget table above).
+   * - ``ring_clk`` sinks
+     - The builder's small tree at the foot
+     - Unchanged.
+
+The top's inputs are timed from its reference, the ``clk`` pin of the register nearest the mean arrival, with a minimum input delay of zero. A port register captures on its own clock, so its hold slack at FF is
+
+  R x 0.95 + (input path, early derated) - C x 1.05 - (library hold) - 8 ps,
+
+where R and C are the nominal FF arrivals at the reference and at the port register, and the two share only the port's buffer. With the reference at the top's mean (about 288 ps nominal at FF in release 1.0) and the port register at the same arrival, the derates take 29 ps, the uncertainty 8 ps and the library hold about 5 ps, so a short input path needs about 42 ps of delay, which hold cells give. Release 1.0 clocked stage 1 about 28 ps after the mean at FF and gave it two hold cells a bit. Stage 1 aimed 35 ps ahead of the top's middle at SS lands about 20 ps ahead at FF, and then needs about 21 ps, which the port's buffer and wire mostly give.
+
+Three bounds keep that move small.
+
+* The port-skew bar of sign-off: every register on a port path within 55.6 ps (5% of the period) of the mean, at every corner. Release 1.0 stood at 25.8 ps at SS and 28.3 ps at FF. Stage 1 at 35 ps ahead of the top's middle, which lies within a few ps of the mean, stays inside it.
+* The window across both levels, at most 100 ps. Release 1.0's sinks lay at 476.9 to 538.3 ps. Stage 1 at 35 ps ahead of the top's middle (about 505 ps) lands near 470 ps, which leaves the window near 68 ps.
+* The clock budgets: the port registers get a line of their own, 440 to 480 ps nominal. With the bank sinks' ceiling of 535 ps the window before derate is then 95 ps, 99.8 ps derated.
+
+Moving stage 1 earlier costs its input's setup as much, about 35 ps at SS, against the 555 ps budget of ``dma_wd_in``; the top's setup slack on that group must stay at 30 ps or more. It also takes as much from the hold of stage 1 to stage 2, whose path carries the spine's wire from the foot to the head and is checked by the hold repair after the tree.
+
+.. list-table:: Expected hold cells by group, against release 1.0
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Group
+     - Release 1.0
+     - Expected
+   * - Bank, shift paths
+     - 2,412
+     - A few hundred, at steps between tiers and at the chain ends
+   * - Top, shift paths
+     - 1,841
+     - As for the bank
+   * - Top, ``dma_wd_in`` into stage 1
+     - 1,152
+     - Up to one small cell a bit, fewer where the port's wire is long
+   * - Everything else
+     - 509 bank, 238 top
+     - Unchanged
+
 Resets and scan
 ---------------
 
@@ -624,6 +701,23 @@ Resets and scan
 The ring bridge has one half in each domain, each reset by its own domain's reset. The two halves exchange a four-phase level handshake through ``wfvbc_sync`` pairs, so either half can be reset alone without a false or lost answer. While the main half is in reset it answers every access with ERROR. After its reset the ring node drops flits until it has seen an idle cycle, so it never takes a data flit for a header. The interface specification (section Resets) gives the minimum lengths and what each reset clears.
 
 The design is full scan. A chain stays inside one clock domain and one level and holds at most 1,000 flops.
+
+Chain order against the tree (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Chains are first stitched by position after global placement, one horizontal band of flops a chain, walked as a serpentine, so that placement and global routing see short scan wires. That order knows nothing of the tree, which does not exist yet, and a chain so stitched steps between subtrees of different arrival: in release 1.0 hold repair put 2,412 cells on the bank's shift paths and 1,841 on the top's.
+
+Once the tree stands, each chain is put in a new order, in a stage of its own ahead of hold repair:
+
+* A chain keeps its members, its ports and its length; only their order changes. So the chain limits (one clock domain, one level, at most 1,000 flops) hold as stitched, and no lockup latch is needed, since no chain crosses a domain.
+* The flops of one leaf net stand together, walked nearest first. A step between two flops of one leaf has the same clock at both ends, less the leaf wire, and its hold is met by the flop's clock-to-output (about 34 ps at FF) against its hold time (about 5 ps) and the uncertainty (8 ps).
+* Leaves follow one another from the latest clock arrival at FF to the earliest, so that each step between leaves goes to an earlier clock. Leaves whose arrivals lie within 5 ps of the latest one left form a tier, and a tier's leaves are taken nearest first, each leaf's flops together. A step through a clock gate is no different: the gate's leaves take their place in the order by their arrival.
+* A step between leaves also carries the derate on the part of the tree that the two leaves do not share, about 1 ps for each 10 ps. A step up by 5 ps between leaves that part near the root of the top's tree can therefore still miss hold by a few ps. Such steps are left to hold repair, and the stage reports the steps up, before and after, chain by chain.
+* The chain's ends stay at its ports: the first flop is the one nearest ``scan_in`` and the last the one nearest ``scan_out``, so that the ports' paths inside the level stay short for their budgets. The step after the first flop and the step before the last one may go up, and hold repair gives them a cell where they need it.
+* A synchronizer's first stage stays right ahead of the flop that it feeds and moves with it, and no chain ends on one. The pair takes its place by the second flop's leaf, so the step into the first stage can go up; there are few such pairs.
+* Buffers that served only the old scan wires go, and the new wires get buffers only where slew or load needs them.
+
+The shift simulations of the bank and of the whole block run on the reordered chains, read from the layout's chain list.
 
 .. list-table::
    :header-rows: 1

@@ -9,6 +9,7 @@ CLOCK_REPORT_ARGS ?=
 DESIGN_FIGURES_ARGS ?=
 FOURSTATE_ARGS ?=
 PORT_BUDGETS_ARGS ?=
+VIEWS_CHECK_ARGS ?=
 
 # $(call checked,NAME,COMMAND)
 define checked
@@ -18,7 +19,7 @@ define checked
 	echo "$(1): $(CHECKS_OUT)/$(1).log"; exit $$status
 endef
 
-.PHONY: own-checks flat-timing clock-report design-figures fourstate hop-loop hold-classes port-budgets
+.PHONY: own-checks flat-timing clock-report design-figures fourstate hop-loop hold-classes port-budgets views-check
 
 own-checks:
 	@status=0; \
@@ -47,6 +48,11 @@ hop-loop:
 # The bank's port budgets beside what each level delivered, a report, not a check.
 port-budgets:
 	$(call checked,port_budgets,tclsh scripts/port_budgets.tcl -out $(CHECKS_OUT)/port_budgets $(PORT_BUDGETS_ARGS))
+
+# One level's hand-off views against its netlist, the top unless VIEWS_LEVEL=wfvbc_bank.
+VIEWS_LEVEL ?= wfvbc
+views-check:
+	$(call checked,views_check_$(VIEWS_LEVEL),tclsh scripts/views_check.tcl -level $(VIEWS_LEVEL) -out $(CHECKS_OUT)/views_check_$(VIEWS_LEVEL) $(VIEWS_CHECK_ARGS))
 
 # The hold cells of both levels by path class, a report, not a check.
 hold-classes:

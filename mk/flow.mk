@@ -150,8 +150,9 @@ COMMON_TCL := flow/common/open.tcl flow/common/constraints.tcl flow/common/corne
 SDC_SHIFT := constraints/$(LEVEL).shift.sdc
 VIEWS := $(BUILD)/views
 
-.PHONY: cts cts-repair grt route route-repair antenna eco fill final gds views scan-shift
+.PHONY: cts scan-order cts-repair grt route route-repair antenna eco fill final gds views scan-shift
 cts: $(BUILD)/4_1_cts.odb
+scan-order: $(BUILD)/4_1_scan_order.odb
 cts-repair: $(BUILD)/4_2_cts_repair.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
@@ -178,8 +179,13 @@ endef
 # CLOCK TREE
 $(eval $(call stage_rule,cts,$(BUILD)/3_place.odb,$(BUILD)/4_1_cts.odb))
 
+# SCAN ORDER
+# Once the tree stands, each chain is put in an order that steps from later
+# to earlier clocks, ahead of the hold repair (scan_order.tcl).
+$(eval $(call stage_rule,scan_order,$(BUILD)/4_1_cts.odb,$(BUILD)/4_1_scan_order.odb))
+
 # POST-CTS REPAIR
-$(eval $(call stage_rule,cts_repair,$(BUILD)/4_1_cts.odb,$(BUILD)/4_2_cts_repair.odb))
+$(eval $(call stage_rule,cts_repair,$(BUILD)/4_1_scan_order.odb,$(BUILD)/4_2_cts_repair.odb))
 
 # GLOBAL ROUTE
 STAGE_INPUTS_global_route := flow/common/clock_steps.tcl

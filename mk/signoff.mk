@@ -4,12 +4,16 @@
 # each level and the project's own checks. It is not part of CI: a whole run
 # takes a few hours. Every step runs even when one before it fails, and the
 # target fails if any did. Each sign-off run writes to build/signoff/LEVEL.
-# 'make signoff' applies the release bars (--release: an open item fails), and
-# then puts sign-off's extracted parasitics of each corner into the views.
+# 'make signoff' applies the release bars (--release: an open item fails),
+# then puts sign-off's extracted parasitics of each corner into the views and
+# reads each level's views against its netlist (views-check). With
+# SIGNOFF_RECORD=--record both sign-off runs write their figures to
+# runs/signoff.csv.
 
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS ?=
+SIGNOFF_RECORD ?=
 SIGNOFF_CORNERS := SS TT FF
 
 .PHONY: signoff signoff-build signoff-bank signoff-top views-spef
@@ -42,12 +46,13 @@ views-spef:
 signoff:
 	@status=0; mkdir -p $(SIGNOFF_OUT); \
 	$(MAKE) --no-print-directory LEVEL=wfvbc_bank gds views scan-shift || status=1; \
-	$(MAKE) --no-print-directory signoff-bank SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release > $(SIGNOFF_OUT)/wfvbc_bank.log 2>&1 & bank=$$!; \
+	$(MAKE) --no-print-directory signoff-bank SIGNOFF_JOBS=6 SIGNOFF_FLAGS='--release $(SIGNOFF_RECORD)' > $(SIGNOFF_OUT)/wfvbc_bank.log 2>&1 & bank=$$!; \
 	$(MAKE) --no-print-directory LEVEL=wfvbc gds views scan-shift-top || status=1; \
 	wait $$bank || status=1; cat $(SIGNOFF_OUT)/wfvbc_bank.log; \
-	$(MAKE) --no-print-directory signoff-top SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) --no-print-directory signoff-top SIGNOFF_FLAGS='--release $(SIGNOFF_RECORD)' || status=1; \
 	for level in wfvbc_bank wfvbc; do \
 	  $(MAKE) --no-print-directory views-spef LEVEL=$$level || status=1; \
+	  $(MAKE) --no-print-directory views-check VIEWS_LEVEL=$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "MAKE SIGNOFF: some steps failed"; else echo "MAKE SIGNOFF: every step passed"; fi; \

@@ -8,7 +8,7 @@ TOP := wfvbc
 .PHONY: top top-views top-early top-congestion
 
 top:
-	$(MAKE) LEVEL=$(TOP) place cells-picture
+	$(MAKE) LEVEL=$(TOP) place cells-picture spine-density
 
 top-views:
 	$(MAKE) LEVEL=wfvbc_bank views
@@ -78,6 +78,14 @@ cells-picture: $(BUILD)/3_place_cells.png
 
 $(BUILD)/3_place_cells.png: $(BUILD)/3_place.odb flow/wfvbc/picture.tcl
 	$(call logged,3_place_cells_picture,INPUT_DB=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(RUN_OPENROAD) flow/wfvbc/picture.tcl)
+
+# SPINE DENSITY
+# The cell area in each 10 um square of the spine, of the placed top or of
+# any later database.
+DENSITY_DB ?= $(BUILD)/3_place.odb
+.PHONY: spine-density
+spine-density: $(DENSITY_DB)
+	$(call logged,spine_density,INPUT_DB=$(DENSITY_DB) $(STAGE_ENV) $(RUN_OPENROAD) flow/wfvbc/density.tcl)
 
 # CONGESTION
 # A global route of the placed top, for its overflow. Nothing is written back.

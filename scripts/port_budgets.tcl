@@ -3,13 +3,12 @@ source [file join [file dirname $script] sta_session.tcl]
 set banks {u_bank0 u_bank1 u_bank2 u_bank3}
 
 # THE BANK'S PORT BUDGETS
-# The bank's SDC gives each crossing a budget outside the bank, counted from the
-# mean clock arrival at the bank's registers (the reference): 550 ps for its
-# inputs and 500 ps for its outputs, with a minimum of zero. The bank is signed
-# off against those budgets alone; the top is signed off on the bank's timing
-# views. This report splits each crossing at the bank's edge and sets what each
-# side delivered beside its budget, in functional mode, setup at SS and hold at
-# FF:
+# The bank's SDC of each mode gives each port group a budget outside the bank,
+# a maximum and a minimum counted from the mean clock arrival at the bank's
+# registers (the reference). The bank is signed off against those budgets
+# alone; the top is signed off on the bank's timing views. This report splits
+# each crossing at the bank's edge and sets what each side delivered beside its
+# budget, in modes func and shift, setup at SS and hold at FF:
 #   inside   the bank's own worst slack on its SDC (bank netlist and
 #            parasitics), the same for every bank;
 #   outside  the slack that the top leaves on its segment against the budget,
@@ -19,6 +18,8 @@ set banks {u_bank0 u_bank1 u_bank2 u_bank3}
 # loads of an input and at the driver of an output. The few ps of wire inside
 # the bank between the edge and those cells therefore count against the
 # outside figure.
+# scan_en stays out of scan_in although the shift SDC gives it a budget. Both
+# modes hold it constant by case analysis, so no path through it is timed.
 set groups {
   request  in  {req_valid req_data[*]}
   reset    in  {rst_n}
@@ -27,21 +28,107 @@ set groups {
   status   out {init_done free_count[*]}
   scan_out out {scan_out[*]}
 }
-set budget_in 550.0
-set budget_out 500.0
+set modes {func shift}
+set bank_setup_uncertainty 30.0
 set bank_hold_uncertainty 8.0
 
-# Run by tclsh, this file is the driver. It starts itself in sta once for each level and corner,
-# so that no figure mixes two corners, and each session takes its settings from the environment.
+# Run by tclsh, this file is the driver. It starts itself in sta once for each level, mode and
+# corner, so that no figure mixes two corners, and each session takes its settings from the
+# environment.
 if {[info commands read_liberty] eq ""} {
   # DRIVER
+  # Each group's maximum and minimum as the bank's SDC sets them, as a dict group -> {max min}.
+  # Only the form the bank's SDCs use is read, so that a budget set any other way fails here
+  # rather than dropping out of the report.
+  proc sdc_budgets {path groups} {
+    if {![file isfile $path]} {
+      error "missing $path"
+    }
+    set handle [open $path]
+    set lines [split [read $handle] \n]
+    close $handle
+    set ports_pattern {\[get_ports\s+(?:\{([^{}]*)\}|([^\s\[\]{}$]+))\]}
+    set port_lists {}
+    set budgets {}
+    set number 0
+    foreach line $lines {
+      incr number
+      set line [string trim $line]
+      set where "$path line $number"
+
+      # Port lists
+      if {[regexp "^set\\s+(\\w+)\\s+$ports_pattern\$" $line -> name braced bare]} {
+        dict set port_lists $name [regexp -all -inline {\S+} "$braced $bare"]
+        continue
+      }
+      if {![regexp {^set_(input|output)_delay\M} $line]} {
+        continue
+      }
+
+      # Delay line
+      if {![regexp {^set_(input|output)_delay\s+\{\*\}\$outside\s+-(max|min)\s+(\S+)\s+(.+)$} $line \
+              -> direction side value target] || ![string is double -strict $value]} {
+        error "$where does not parse: $line"
+      }
+      if {[regexp {^\$(\w+)$} $target -> name]} {
+        if {![dict exists $port_lists $name]} {
+          error "$where times \$$name, which no get_ports line above sets"
+        }
+        set ports [dict get $port_lists $name]
+      } elseif {[regexp "^$ports_pattern\$" $target -> braced bare]} {
+        set ports [regexp -all -inline {\S+} "$braced $bare"]
+      } else {
+        error "$where does not parse: $line"
+      }
+
+      # Groups timed by the line
+      set direction [expr {$direction eq "input" ? "in" : "out"}]
+      set timed 0
+      foreach {group group_direction members} $groups {
+        set covered [lmap port $members {expr {$port in $ports}}]
+        if {1 ni $covered} {
+          continue
+        }
+        if {0 in $covered} {
+          error "$where times part of group $group only"
+        }
+        if {$group_direction ne $direction} {
+          error "$where times $group, which is an $group_direction group, as $direction"
+        }
+        if {[dict exists $budgets $group $side]} {
+          error "$where sets -$side of $group a second time"
+        }
+        dict set budgets $group $side [expr {double($value)}]
+        set timed 1
+      }
+      if {!$timed} {
+        error "$where times no port of the report's groups: $line"
+      }
+    }
+
+    set absent {}
+    foreach {group direction members} $groups {
+      foreach side {max min} {
+        if {![dict exists $budgets $group $side]} {
+          lappend absent "-$side of $group"
+        }
+      }
+    }
+    if {[llength $absent] > 0} {
+      error "$path sets no [join $absent {, }]"
+    }
+    return $budgets
+  }
+
   set options [parse_options {
     top-netlist build/signoff/wfvbc/layout/final.v
     bank-netlist build/signoff/wfvbc_bank/layout/final.v
     top-spef build/signoff/wfvbc/parasitics/CORNER.spef
     bank-spef build/signoff/wfvbc_bank/parasitics/CORNER.spef
-    top-sdc constraints/wfvbc.func.sdc
-    bank-sdc constraints/wfvbc_bank.func.sdc
+    top-sdc-func constraints/wfvbc.func.sdc
+    top-sdc-shift constraints/wfvbc.shift.sdc
+    bank-sdc-func constraints/wfvbc_bank.func.sdc
+    bank-sdc-shift constraints/wfvbc_bank.shift.sdc
     levels {bank flat}
     out build/own_checks/port_budgets
     timeout 3600
@@ -56,50 +143,76 @@ if {[info commands read_liberty] eq ""} {
   }
   set summary [open $out/summary.txt w]
 
-  # {level check} -> {kind bank group} -> {slack detail}
+  # BUDGETS
+  # mode -> group -> {max min}
+  set budgets {}
+  foreach mode $modes {
+    if {[catch {sdc_budgets [dict get $options bank-sdc-$mode] $groups} found]} {
+      say "FAIL  budgets $mode: $found"
+      incr failures
+      continue
+    }
+    dict set budgets $mode $found
+    foreach {group direction ports} $groups {
+      say [format "INFO  budget %-5s %-8s %-3s max %5g ps  min %4g ps" $mode $group $direction \
+        [dict get $found $group max] [dict get $found $group min]]
+    }
+  }
+  if {$failures} {
+    say "PORT BUDGETS FAIL: the bank's budgets could not be read, no session run"
+    close $summary
+    exit 1
+  }
+
+  # SESSIONS
+  # {mode check} -> {kind bank group} -> {slack detail}
   set figures {}
   foreach level [dict get $options levels] {
-    foreach {corner check} {SS setup FF hold} {
-      set name "$level $corner"
-      set settings [list BUDGET_LEVEL $level BUDGET_CORNER $corner BUDGET_CHECK $check BUDGET_WORK $out \
-        BUDGET_BANK_NETLIST [dict get $options bank-netlist] \
-        BUDGET_BANK_SPEF [for_corner [dict get $options bank-spef] $corner]]
-      set needed [list [dict get $options bank-netlist] [for_corner [dict get $options bank-spef] $corner]]
-      if {$level eq "flat"} {
-        lappend settings BUDGET_TOP_NETLIST [dict get $options top-netlist] \
-          BUDGET_TOP_SPEF [for_corner [dict get $options top-spef] $corner] BUDGET_SDC [dict get $options top-sdc]
-        lappend needed [dict get $options top-netlist] [for_corner [dict get $options top-spef] $corner] \
-          [dict get $options top-sdc]
-      } else {
-        lappend settings BUDGET_SDC [dict get $options bank-sdc]
-        lappend needed [dict get $options bank-sdc]
-      }
-      set missing [missing_inputs $needed]
-      if {[llength $missing] > 0} {
-        say "FAIL  inputs $name: missing [join $missing {, }]"
-        incr failures
-        continue
-      }
-      if {[catch {run_session sta $script $settings $out/${level}_$corner.log [dict get $options timeout] \
-                    [dict get $options threads]} results]} {
-        say "FAIL  session $name: $results"
-        incr failures
-        continue
-      }
-      foreach result $results {
-        lassign $result kind
-        switch -- $kind {
-          reference {
-            lassign $result - bank value
-            say [format "INFO  reference %s %s: mean clock arrival at the bank's registers %.1f ps" $bank $name $value]
-          }
-          inside - outside - flat {
-            lassign $result - bank group slack detail
-            dict set figures $check [list $kind $bank $group] [list $slack $detail]
-          }
-          default {
-            say "FAIL  session $name: unparsed result '$result'"
-            incr failures
+    foreach mode $modes {
+      foreach {corner check} {SS setup FF hold} {
+        set name "$level $mode $corner"
+        set settings [list BUDGET_LEVEL $level BUDGET_CORNER $corner BUDGET_CHECK $check BUDGET_WORK $out \
+          BUDGET_LIMITS [dict get $budgets $mode] BUDGET_BANK_NETLIST [dict get $options bank-netlist] \
+          BUDGET_BANK_SPEF [for_corner [dict get $options bank-spef] $corner]]
+        set needed [list [dict get $options bank-netlist] [for_corner [dict get $options bank-spef] $corner]]
+        if {$level eq "flat"} {
+          set sdc [dict get $options top-sdc-$mode]
+          lappend settings BUDGET_TOP_NETLIST [dict get $options top-netlist] \
+            BUDGET_TOP_SPEF [for_corner [dict get $options top-spef] $corner] BUDGET_SDC $sdc
+          lappend needed [dict get $options top-netlist] [for_corner [dict get $options top-spef] $corner] $sdc
+        } else {
+          set sdc [dict get $options bank-sdc-$mode]
+          lappend settings BUDGET_SDC $sdc
+          lappend needed $sdc
+        }
+        set missing [missing_inputs $needed]
+        if {[llength $missing] > 0} {
+          say "FAIL  inputs $name: missing [join $missing {, }]"
+          incr failures
+          continue
+        }
+        if {[catch {run_session sta $script $settings $out/${level}_${mode}_$corner.log \
+                      [dict get $options timeout] [dict get $options threads]} results]} {
+          say "FAIL  session $name: $results"
+          incr failures
+          continue
+        }
+        foreach result $results {
+          lassign $result kind
+          switch -- $kind {
+            reference {
+              lassign $result - bank value
+              say [format "INFO  reference %s %s: mean clock arrival at the bank's registers %.1f ps" \
+                $bank $name $value]
+            }
+            inside - outside - flat {
+              lassign $result - bank group slack detail
+              dict set figures [list $mode $check] [list $kind $bank $group] [list $slack $detail]
+            }
+            default {
+              say "FAIL  session $name: unparsed result '$result'"
+              incr failures
+            }
           }
         }
       }
@@ -108,31 +221,33 @@ if {[info commands read_liberty] eq ""} {
 
   # TABLE
   set table [open $out/budgets.tsv w]
-  puts $table "check\tgroup\tdirection\tbudget_outside_ps\tbank\tinside_ps\toutside_ps\tflat_ps\tworst_flat_path"
-  foreach check {setup hold} {
-    if {![dict exists $figures $check]} {
-      continue
-    }
-    set found [dict get $figures $check]
-    foreach {group direction ports} $groups {
-      set budget [expr {$check eq "hold" ? 0.0 : $direction eq "in" ? $budget_in : $budget_out}]
-      set inside "-"
-      if {[dict exists $found [list inside bank $group]]} {
-        set inside [lindex [dict get $found [list inside bank $group]] 0]
+  puts $table [join {mode check group direction budget_outside_ps bank inside_ps outside_ps flat_ps worst_flat_path} \t]
+  foreach mode $modes {
+    foreach {check side} {setup max hold min} {
+      if {![dict exists $figures [list $mode $check]]} {
+        continue
       }
-      foreach bank $banks {
-        set outside "-"
-        set flat "-"
-        set path "-"
-        if {[dict exists $found [list outside $bank $group]]} {
-          set outside [lindex [dict get $found [list outside $bank $group]] 0]
+      set found [dict get $figures [list $mode $check]]
+      foreach {group direction ports} $groups {
+        set budget [dict get $budgets $mode $group $side]
+        set inside "-"
+        if {[dict exists $found [list inside bank $group]]} {
+          set inside [lindex [dict get $found [list inside bank $group]] 0]
         }
-        if {[dict exists $found [list flat $bank $group]]} {
-          lassign [dict get $found [list flat $bank $group]] flat path
+        foreach bank $banks {
+          set outside "-"
+          set flat "-"
+          set path "-"
+          if {[dict exists $found [list outside $bank $group]]} {
+            set outside [lindex [dict get $found [list outside $bank $group]] 0]
+          }
+          if {[dict exists $found [list flat $bank $group]]} {
+            lassign [dict get $found [list flat $bank $group]] flat path
+          }
+          puts $table [join [list $mode $check $group $direction $budget $bank $inside $outside $flat $path] \t]
+          say [format "INFO  %-5s %-5s %-8s %-3s budget %5.0f ps  %s  inside %7s  outside %7s  flat %7s" \
+            $mode $check $group $direction $budget $bank $inside $outside $flat]
         }
-        puts $table [join [list $check $group $direction $budget $bank $inside $outside $flat $path] \t]
-        say [format "INFO  %-5s %-8s %-3s budget %5.0f ps  %s  inside %7s  outside %7s  flat %7s" \
-          $check $group $direction $budget $bank $inside $outside $flat]
       }
     }
   }
@@ -146,6 +261,7 @@ if {[info commands read_liberty] eq ""} {
 set level [session_setting BUDGET_LEVEL]
 set check [session_setting BUDGET_CHECK]
 set side [expr {$check eq "setup" ? "max" : "min"}]
+set limits [session_setting BUDGET_LIMITS]
 read_libraries [corner_libraries [session_setting BUDGET_CORNER] [session_setting BUDGET_WORK]]
 if {$level eq "flat"} {
   load_flat [session_setting BUDGET_TOP_NETLIST] [session_setting BUDGET_BANK_NETLIST] \
@@ -230,10 +346,12 @@ foreach bank $banks {
 }
 
 # OUTSIDE AND FLAT
-# Input, setup: the budget lets the data reach the bank at reference + 550 ps.
-# Input, hold: the data may not reach the bank before the reference.
-# Output, setup: the bank may hand its data over at reference + period - 30 - 500 ps.
-# Output, hold: the bank holds its data until the reference plus its 8 ps of hold uncertainty.
+# Input, setup: the data may reach the bank by reference + max, which leaves reference + max - arrival.
+# Input, hold: the data may not reach the bank before reference + min, which leaves
+# arrival - (reference + min).
+# Output, setup: the bank hands its data over by reference + period - 30 ps - max.
+# Output, hold: the bank's hold check at the port keeps its data until reference + 8 ps - min. A
+# minimum of -15 ps thus hands over 15 ps later, and the top's segment needs that much less delay.
 foreach bank $banks {
   set ref [dict get $reference $bank]
   foreach {group direction ports} $groups {
@@ -269,11 +387,13 @@ foreach bank $banks {
         continue
       }
       set at [tcl::mathfunc::$side {*}$arrivals]
+      set limit [dict get $limits $group $side]
       if {$direction eq "in"} {
-        set value [expr {$check eq "setup" ? $ref + $budget_in - $at : $at - $ref}]
+        set value [expr {$check eq "setup" ? $ref + $limit - $at : $at - ($ref + $limit)}]
       } else {
         # The worst path through the pin: what the top leaves after the bank's hand-over time.
-        set handed [expr {$check eq "setup" ? $ref + $period - 30.0 - $budget_out : $ref + $bank_hold_uncertainty}]
+        set handed [expr {$check eq "setup" ? $ref + $period - $bank_setup_uncertainty - $limit
+                                            : $ref + $bank_hold_uncertainty - $limit}]
         set value [expr {$check eq "setup" ? $slack + $at - $handed : $slack - $at + $handed}]
       }
       if {$outside eq "" || $value < $outside} {

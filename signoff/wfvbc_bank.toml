@@ -25,27 +25,27 @@ input_ns = [0.0, 0.550]
 
 [[timing.port]]
 name = "resp_*"
-output_ns = [0.0, 0.500]
+output_ns = [-0.015, 0.500]
 
 [[timing.port]]
 name = "init_done"
-output_ns = [0.0, 0.500]
+output_ns = [0.0, 0.640]
 
 [[timing.port]]
 name = "free_count*"
-output_ns = [0.0, 0.500]
+output_ns = [0.0, 0.640]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.550]
-output_ns = [0.0, 0.500]
+input_ns = [0.0, 0.880]
+output_ns = [0.0, 0.790]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
 
 [[macro]]
 name = "fakeram7_128x64"

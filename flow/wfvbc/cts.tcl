@@ -72,6 +72,58 @@ if {[llength $banks] != 4} {
   error "expected 4 banks, found [llength $banks]"
 }
 
+# PORT REGISTERS OFF
+# The flops that take an input port straight into D, through buffers and
+# inverters only, capture data timed from the reference, the register nearest
+# the mean arrival, with no minimum delay. Hung on the register tree they came
+# up to 54 ps after the reference at FF and took two hold cells a bit. Their
+# clock pins come off here and get a small tree of their own ahead of the
+# register chain below.
+set early_ports {dma_wd_in*}
+proc port_loads {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] && [[$iterm getMTerm] getName] eq "D"} {
+      lappend found $inst
+    } elseif {$depth > 0 && [regexp {^(BUF|INV)} [$master getName]]} {
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend found {*}[port_loads [$output getNet] [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $found
+}
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  set match 0
+  foreach pattern $early_ports {
+    if {[string match $pattern [$bterm getName]]} {
+      set match 1
+    }
+  }
+  if {!$match || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach inst [port_loads [$bterm getNet] 4] {
+    if {[lsearch -exact $port_registers $inst] < 0} {
+      lappend port_registers $inst
+    }
+  }
+}
+if {[llength $port_registers] == 0} {
+  error "no port register found on $early_ports"
+}
+foreach inst $port_registers {
+  [$inst findITerm CLK] disconnect
+}
+puts "cts: [llength $port_registers] port registers taken off the clock net"
+
 # TREE
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer -sink_clustering_enable \
   -balance_levels -repair_clock_nets
@@ -309,6 +361,109 @@ proc trim_chain {steps measure_script target} {
 
 report_balance "after the tree"
 
+# SLOW LEAVES
+# A leaf whose own buffer and wire take far longer than its siblings' gets a
+# second buffer of the same cell, and each buffer takes the half of the sinks
+# nearest it. In release 1.0 one leaf under a response FIFO took 76.7 ps
+# where its siblings took 16 to 20 ps, 80 ps of skew to the FIFO's gated
+# flops beside it.
+set split_excess 15.0                   ;# ps over the median leaf delay
+proc leaf_nets {} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set sinks {}
+    set other 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks $iterm
+      } else {
+        incr other
+      }
+    }
+    if {[llength $sinks] >= 2 && $other == 0} {
+      lappend leaves [list $net [$driver getInst] $sinks]
+    }
+  }
+  return $leaves
+}
+
+proc leaf_delay {driver sinks} {
+  set start [clock_arrival [sta::find_pin [$driver getName]/A] ss]
+  set latest 0.0
+  foreach sink $sinks {
+    set latest [expr {max($latest, [clock_arrival [sta::find_pin [[$sink getInst] getName]/CLK] ss])}]
+  }
+  return [expr {$latest - $start}]
+}
+
+proc iterm_xy {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set leaves [leaf_nets]
+set delays {}
+foreach leaf $leaves {
+  lassign $leaf net driver sinks
+  lappend delays [leaf_delay $driver $sinks]
+}
+set median [lindex [lsort -real $delays] [expr {[llength $delays] / 2}]]
+set split 0
+foreach leaf $leaves delay $delays {
+  if {$delay <= $median + $split_excess} {
+    continue
+  }
+  lassign $leaf net driver sinks
+  set xs [lmap sink $sinks {lindex [iterm_xy $sink] 0}]
+  set ys [lmap sink $sinks {lindex [iterm_xy $sink] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set ordered [lsort -integer -index 1 [lmap sink $sinks {list $sink [lindex [iterm_xy $sink] $axis]}]]
+  set half [expr {[llength $ordered] / 2}]
+  set moved [lmap entry [lrange $ordered $half end] {lindex $entry 0}]
+  set kept [lmap entry [lrange $ordered 0 [expr {$half - 1}]] {lindex $entry 0}]
+  set name [$driver getName]_split
+  set clone [odb::dbInst_create $block [$driver getMaster] $name]
+  set clone_net [odb::dbNet_create $block ${name}_net]
+  $clone_net setSigType CLOCK
+  [$clone findITerm A] connect [[$driver findITerm A] getNet]
+  [$clone findITerm Y] connect $clone_net
+  foreach sink $moved {
+    $sink disconnect
+    $sink connect $clone_net
+  }
+  foreach group [list $kept $moved] inst [list $driver $clone] {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      lassign [iterm_xy $sink] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $inst setPlacementStatus PLACED
+  }
+  puts [format "cts: leaf %s took %.1f ps against a median of %.1f, split into %d and %d sinks" \
+    [$net getName] $delay $median [llength $kept] [llength $moved]]
+  incr split
+}
+if {$split > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "cts: $split slow leaves split"
+report_balance "slow leaves split"
+
 # ROOT
 # The register tree gets one root buffer of its own, which takes the tree's
 # load off the port's net and so speeds up the bank trunks. Steps of the
@@ -490,6 +645,114 @@ detailed_placement
 estimate_parasitics -placement
 set top_mean [report_balance "balanced"]
 
+# PORT REGISTER TREE
+# Leaves of at most port_leaf_size flops, by halving the set across its
+# longer side, each level driving at most port_fanout buffers, from the clk
+# port's net. A chain of steps ahead of its root then brings the middle of the
+# port registers to port_advance ahead of the top flops' middle, within the
+# port-skew bar of 55.6 ps and the window across both levels.
+set port_leaf_size 24
+set port_fanout 8
+set port_advance 40.0                   ;# ps, late derated at SS
+
+proc inst_xy {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc halve {insts size} {
+  if {[llength $insts] <= $size} {
+    return [list $insts]
+  }
+  set xs [lmap inst $insts {lindex [inst_xy $inst] 0}]
+  set ys [lmap inst $insts {lindex [inst_xy $inst] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set ordered [lmap entry [lsort -integer -index 1 [lmap inst $insts {list $inst [lindex [inst_xy $inst] $axis]}]] {lindex $entry 0}]
+  set half [expr {[llength $ordered] / 2}]
+  return [concat [halve [lrange $ordered 0 [expr {$half - 1}]] $size] [halve [lrange $ordered $half end] $size]]
+}
+
+proc port_buffer_for {loads pin_name level index} {
+  set block [ord::get_db_block]
+  set name clk_port_regs_${level}_$index
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::root_buffer] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign [inst_xy $load] x y
+    incr sum_x $x
+    incr sum_y $y
+    [$load findITerm $pin_name] connect $net
+  }
+  $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+set level 0
+set loads $port_registers
+set pin_name CLK
+set size $port_leaf_size
+while {1} {
+  set groups [halve $loads $size]
+  set buffers {}
+  set index 0
+  foreach group $groups {
+    lappend buffers [port_buffer_for $group $pin_name $level $index]
+    incr index
+  }
+  set loads $buffers
+  set pin_name A
+  set size $port_fanout
+  incr level
+  if {[llength $buffers] == 1} {
+    break
+  }
+}
+set port_root [lindex $loads 0]
+global_connect
+puts "cts: port register tree of $level levels under [$port_root getName]"
+
+proc port_middle {} {
+  if {![info exists ::port_sample]} {
+    set ::port_sample [leaf_sample [lmap inst $::port_registers {$inst findITerm CLK}]]
+  }
+  return [sink_middle $::port_sample]
+}
+set port_target [expr {[middle] - $port_advance}]
+
+# The tree's root taps the register chain as late as lets it land at or
+# before its target, from the register tree's own root net up to the port,
+# so that it shares as much of the clock path with the top's flops as it can.
+set taps [list $register_net]
+foreach step [chain_steps [$root_step findITerm A] registers] {
+  lappend taps [[$step findITerm Y] getNet]
+}
+lappend taps [[[chain_head] findITerm A] getNet]
+set tapped ""
+foreach tap $taps {
+  [$port_root findITerm A] connect $tap
+  settle
+  set arrival [port_middle]
+  if {$arrival <= $port_target + $tolerance} {
+    set tapped $tap
+    break
+  }
+  [$port_root findITerm A] disconnect
+}
+if {$tapped eq ""} {
+  error [format "the port register tree lands at %.1f ps even on the port's net, after its target of %.1f" $arrival $port_target]
+}
+puts [format "cts: port register tree on %s, %.1f ps against a target of %.1f" [$tapped getName] $arrival $port_target]
+set port_steps [step_up [list list [$port_root findITerm A]] port_middle $port_target $tolerance port_registers]
+set miss [trim_chain [chain_steps [$port_root findITerm A] port_registers] port_middle $port_target]
+puts [format "cts: port registers centred on %.1f ps against %.1f, %d steps, %.1f ps from the target after trimming" \
+  [port_middle] $port_target $port_steps $miss]
+
 # FIXED IN PLACE
 # Every buffer and inverter that drives a clock net stays where the balance
 # left it. In top_003 hold repair and the repair at global route crowded the
@@ -525,6 +788,10 @@ puts $out [format "%-40s %8s %8s %8s" sinks min mean max]
 puts $out [format "%-40s %8.1f %8.1f %8.1f" "top flops on clk" $low $mean $high]
 set flat_low $low
 set flat_high $high
+lassign [summary [lmap inst $port_registers {clock_arrival [sta::find_pin [$inst getName]/CLK] ss}]] low mean high
+puts $out [format "%-40s %8.1f %8.1f %8.1f" "port registers" $low $mean $high]
+set flat_low [expr {min($flat_low, $low)}]
+set flat_high [expr {max($flat_high, $high)}]
 foreach bank $banks {
   set arrival [bank_arrival $bank]
   puts $out [format "%-40s %8.1f %8.1f %8.1f   clk pin %.1f" "[$bank getName] sinks" \

@@ -120,8 +120,52 @@ proc compress {name insts y1 y2} {
     [expr {($y2 - $y1) / double($::dbu)}] [llength $insts] [expr {($high - $low) / double($::dbu)}]]
 }
 
+# The placer's heights are uneven, and scaled into the foot band they left
+# squares of 10 um up to 98% full, where the detailed router stalled. The foot
+# is therefore filled evenly: each cell keeps its order in y and takes the
+# height at which the cells below it fill the same share of the band, and then,
+# in slices of the band, its order in x and the place at which the cells to
+# its left fill the same share of the spine's width.
+set slice_height 10.0                   ;# um
+proc spread {name insts y1 y2} {
+  set total 0.0
+  set entries {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set area [expr {double([$box getDX]) * [$box getDY]}]
+    set total [expr {$total + $area}]
+    lappend entries [list $inst [expr {([$box yMin] + [$box yMax]) / 2.0}] [expr {([$box xMin] + [$box xMax]) / 2.0}] $area]
+  }
+  set below 0.0
+  set slices {}
+  foreach entry [lsort -real -index 1 $entries] {
+    lassign $entry inst cy cx area
+    set y [expr {$y1 + ($below + $area / 2.0) / $total * ($y2 - $y1)}]
+    set below [expr {$below + $area}]
+    dict lappend slices [expr {int(($y - $y1) / ($::slice_height * $::dbu))}] [list $inst $y $cx $area]
+  }
+  dict for {slice members} $slices {
+    set width 0.0
+    foreach member $members {
+      set width [expr {$width + [lindex $member 3]}]
+    }
+    set left 0.0
+    foreach member [lsort -real -index 2 $members] {
+      lassign $member inst y cx area
+      set box [$inst getBBox]
+      set x [expr {$::spine_left + ($left + $area / 2.0) / $width * ($::spine_right - $::spine_left)}]
+      set left [expr {$left + $area}]
+      set x [expr {max($::spine_left, min(round($x - [$box getDX] / 2.0), $::spine_right - [$box getDX]))}]
+      set y [expr {max($y1, min(round($y - [$box getDY] / 2.0), $y2 - [$box getDY]))}]
+      $inst setLocation $x $y
+    }
+  }
+  puts [format "place: %s band %.2f um tall, %d cells, filled evenly in %d slices" $name \
+    [expr {($y2 - $y1) / double($::dbu)}] [llength $insts] [dict size $slices]]
+}
+
 compress spine_head $head [expr {[$core yMax] - [band_height $head]}] [$core yMax]
-compress spine_foot $foot [$core yMin] [expr {[$core yMin] + [band_height $foot]}]
+spread spine_foot $foot [$core yMin] [expr {[$core yMin] + [band_height $foot]}]
 detailed_placement
 estimate_parasitics -placement
 report_wns > $reports/3_1_global_place.rpt
