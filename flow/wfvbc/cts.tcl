@@ -477,6 +477,14 @@ set root_step [add_step $root_loads registers]
 set delay_buffer [lindex $step_cells 0]
 set register_net [[$root_step findITerm Y] getNet]
 
+# The root buffer stands beside the port. With the foot filled evenly the
+# builder put its own root in the middle of the spine, 141 um up, and a root
+# buffer placed there left that wire on the port's net, which made the bank
+# trunks 80 ps late and every sink with them.
+$root_step setLocation [expr {round($port_x * $dbu)}] [expr {round(($port_y + 3.0) * $dbu)}]
+$root_step setPlacementStatus PLACED
+settle
+
 proc chain_head {} {
   set inst $::root_step
   while {1} {
