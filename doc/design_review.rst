@@ -175,7 +175,7 @@ The clock and scan plan of release 1.1 (specification, sections Clocking and Res
    * - C12
      - A synchronizer's first stage moves with its second stage, so the step into it may go up.
      - minor
-     - None. There are two such pairs in the top and none in the bank, and hold repair covers them.
+     - None. There are four such pairs in the top (the two reset synchronizers and the ring bridge's two handshake synchronizers) and none in the bank, and hold repair covers them.
      - Scan order report
    * - C13
      - The bank is rebuilt without restating the margins that it must keep for the top's overruns.

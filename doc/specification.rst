@@ -320,26 +320,51 @@ The worst hop path runs from the clock of ``u_pool/g_ram[0]`` to ``ce_in`` of ``
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The bank's ports are registered on both sides. Each crossing is one register-to-register path, split between the two levels. Both budgets count from the mean clock arrival at the registers, which the clock plan keeps within the window given under Clocking.
+The bank's ports are registered on both sides. Each crossing is one register-to-register path, split between the two levels. Both budgets count from the mean clock arrival at the registers, which the clock plan keeps within the window given under Clocking. A minimum below zero makes the bank hold its output that much past the reference, and gives the top's segment that much less to provide.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 22 13 13 30 22
 
    * - Bank ports
-     - Outside the bank (ps)
+     - Outside, max (ps)
+     - Outside, min (ps)
      - Covers
-     - Left inside (ps)
-   * - Inputs
+     - Left inside, setup (ps)
+   * - Request (``req_valid``, ``req_data``) and ``rst_n``
      - 550
+     - 0
      - Dispatch register and the wire up the spine
      - 1,081 - 550 = 531
-   * - Outputs
+   * - Response (``resp_valid``, ``resp_data``)
      - 500
+     - -15
      - Wire and the response FIFO write at the foot
      - 1,081 - 500 = 581
+   * - Status (``init_done``, ``free_count``)
+     - 640
+     - 0
+     - Wire to the register bridge at the foot
+     - 1,081 - 640 = 441
+   * - ``scan_in``, mode ``func``
+     - 880
+     - 0
+     - The chip's scan budget of 500 ps at the top's port and the spine's wire
+     - 1,081 - 880 = 201
+   * - ``scan_out``, mode ``func``
+     - 790
+     - 0
+     - The spine's wire and the chip's scan budget of 500 ps at the top's port
+     - 1,081 - 790 = 291
+   * - ``scan_en``, ``scan_in`` and ``scan_out``, mode ``shift`` (10 ns)
+     - 3,000
+     - 0
+     - The chip's shift budget of 2 ns at the top's port and the spine's wire
+     - 9,970 - 3,000 = 6,970
 
 The outside figures are large because the upper banks sit more than 140 um above the foot. Inside, each path is a short wire from the east edge to a register.
+
+Release 1.0 gave every output 500 ps and every input 550 ps in both modes and a minimum of zero, and the top's segment overran four of them, each covered by the bank's own margin (section Partition budgets as delivered). Release 1.1 splits those four again so that each side meets its share with margin, from release 1.0's figures. The top's scan segment takes up to 859 ps in and 749 ps out against the bank's 184 and 247 ps inside, so ``scan_in`` gets 880 ps outside and ``scan_out`` 790 ps, which leaves each side 17 to 21 ps on ``scan_in`` and 41 to 44 ps on ``scan_out``. The status outputs cross the spine to the register bridge, with 535 ps used outside against 325 ps inside, so they get 640 ps, which leaves 105 and 116 ps. The response reached the top's FIFOs 5.3 ps sooner than a minimum of zero allows, with the bank 30.4 ps past its own, so the minimum becomes -15 ps. The shift budgets grow from 2 ns to 3 ns, since the top carries its own 2 ns budget to the banks over the same wire.
 
 Top port budgets
 ~~~~~~~~~~~~~~~~

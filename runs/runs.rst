@@ -136,3 +136,23 @@ One row a run that decided something. Slack in ps at SS unless marked, area in u
      - not run
      - not reached
      - foot_trial_001
+   * - scan_trial_001
+     - wfvbc_bank, chains reordered after the tree, port budgets split again
+     - routed and signed off (trial b, two checks failed and were fixed); trial c to the tree's repair
+     - +3.1 at global route (trial b)
+     - 0
+     - +10.0 (FF, global route)
+     - 0
+     - sign-off routing passes (trial b)
+     - 3,348
+     - scan_trial_001
+   * - tree_trial_001
+     - wfvbc, even foot, port registers' own tree, reordered chains
+     - detailed route's first pass (attempt 3)
+     - +95.8 at global route
+     - 0
+     - +6.6 (FF, global route)
+     - 0
+     - see record
+     - 3,529 after the tree's repair
+     - tree_trial_001

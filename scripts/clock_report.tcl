@@ -111,7 +111,7 @@ if {[info commands read_liberty] eq ""} {
   set nominal 4
 
   # One line a sink group of a session's full sink table (bank flops, bank SRAM pins, the top's
-  # pass-through stages, its other flops, partition clock pins, ring_clk sinks): level corner group sinks, then the
+  # two pass-through stages apart, its other flops, partition clock pins, ring_clk sinks): level corner group sinks, then the
   # earliest and latest late derated arrival, their spread (the group's skew), and the earliest and
   # latest early derated arrival, in ps.
   proc group_summary {path level corner} {
@@ -132,8 +132,10 @@ if {[info commands read_liberty] eq ""} {
       lassign $fields pin owner kind clock late early
       if {$kind eq "ring"} {
         set group "ring_clk sinks"
+      } elseif {$kind eq "flop" && [string match u_passthrough/stage* $pin]} {
+        set group "top pass-through stage 1"
       } elseif {$kind eq "flop" && [string match u_passthrough/* $pin]} {
-        set group "top pass-through"
+        set group "top pass-through stage 2"
       } elseif {[string match u_bank* $owner] || $owner eq "bank"} {
         set group "bank $kind"
       } else {
