@@ -159,10 +159,10 @@ Views
      - Sign-off DRC and LVS on each level
    * - LEF (``LEVEL.lef``)
      - Abstract with the signal pins, the supply pins and blockages on M1 to M9 (the bank: M1 to M6)
-     - The bank's LEF is the one that the top was placed and routed on. The top's has not been read by any run
+     - The bank's LEF is the one that the top was placed and routed on. Both levels' abstracts are read by ``make views-check`` beside the netlist's ports (below)
    * - Liberty (``LEVEL_ss.lib``, ``_tt``, ``_ff``)
      - Timing model at SS, TT and FF, each written in a session of its own from the routed database and its extracted parasitics, from an SDC without the clock's driving cell, with no source latency
-     - The bank's views are the ones that the top's sign-off timed against. Flat timing across both levels, which reads the netlists and parasitics instead, also passes. The top's have not been read by any run
+     - The bank's views are the ones that the top's sign-off timed against. Flat timing across both levels, which reads the netlists and parasitics instead, also passes. Both levels' models are read by ``make views-check`` (below)
    * - Netlist (``LEVEL.v``)
      - Verilog of the final layout
      - Sign-off equivalence, gate-level testbench and LVS
@@ -172,6 +172,8 @@ Views
    * - SDC (``LEVEL.func.sdc``, ``LEVEL.shift.sdc``)
      - One file per mode; ``LEVEL.timing.sdc`` is the functional one without ``set_driving_cell``, as the Liberty views were written from it
      - Sign-off's sdc and constrained checks
+
+``make views-check`` loads one level's netlist, abstract and three timing models in one OpenROAD session, after the cells and macros that the level's flow reads, and holds them against each other. On release_002's build the top's netlist, abstract and each corner's model carry the same 1,443 ports (744 inputs, 699 outputs) with the same directions, every abstract pin has a shape (on M5, M7, M8 and M9), the abstract is the die's size (268.272 x 281.34 um), and each model flags ``clk`` and ``ring_clk`` as clocks and has 741 setup, 739 hold and 699 clock-to-output arcs. ``scan_en`` has no arc, since the model's SDC holds it constant, and ``rst_n`` and ``ring_rst_n`` have no hold arc, since the SDC sets their hold false from the port (both reach only a synchronizer). The bank's views pass the same check with 201 ports, 110 setup, 110 hold and 89 clock-to-output arcs. The check does not compare arc values between corners or against sign-off, pin positions against the top's floorplan, the GDS, the SPEF or the mode SDCs.
 
 What rests on the SRAMs' typical-only models, and is therefore an estimate: every SRAM arc in the bank's Liberty views at SS and FF (the typical arcs derated by 10% each way), so the bank's setup and hold through its SRAMs and the hop loop; the SRAM clock pins' load in the bank's tree; the SRAMs' power, and with it the bank's and the top's workload power and IR drop (1.5 mW each SRAM is assumed there). The SRAMs' layout is an empty cell, so the GDS carries no SRAM geometry.
 

@@ -6,17 +6,17 @@
 # target fails if any did. Each sign-off run writes to build/signoff/LEVEL.
 # 'make signoff' applies the release bars (--release: an open item fails),
 # then puts sign-off's extracted parasitics of each corner into the views and
-# reads each level's views against its netlist (views-check). With
-# SIGNOFF_RECORD=--record both sign-off runs write their figures to
-# runs/signoff.csv.
+# reads each level's views against its netlist (views-check). A release run
+# compares the figures with runs/signoff.csv, which sign-off writes only in a
+# run of its own: after a change that moves the figures, build, run
+# 'make signoff-record', commit runs/signoff.csv, and then 'make signoff'.
 
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS ?=
-SIGNOFF_RECORD ?=
 SIGNOFF_CORNERS := SS TT FF
 
-.PHONY: signoff signoff-build signoff-bank signoff-top views-spef
+.PHONY: signoff signoff-build signoff-bank signoff-top signoff-record views-spef
 
 signoff-build:
 	$(MAKE) LEVEL=wfvbc_bank gds views scan-shift
@@ -27,6 +27,13 @@ signoff-bank:
 
 signoff-top:
 	$(SIGNOFF) run signoff/wfvbc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/wfvbc
+
+# RECORD
+# Both levels' figures into runs/signoff.csv, each in a sign-off run of its own
+# on the built layout.
+signoff-record:
+	$(MAKE) --no-print-directory signoff-bank SIGNOFF_FLAGS=--record
+	$(MAKE) --no-print-directory signoff-top SIGNOFF_FLAGS=--record
 
 # SPEF A CORNER
 # The views' parasitics for each corner are sign-off's own extraction of the
@@ -46,10 +53,10 @@ views-spef:
 signoff:
 	@status=0; mkdir -p $(SIGNOFF_OUT); \
 	$(MAKE) --no-print-directory LEVEL=wfvbc_bank gds views scan-shift || status=1; \
-	$(MAKE) --no-print-directory signoff-bank SIGNOFF_JOBS=6 SIGNOFF_FLAGS='--release $(SIGNOFF_RECORD)' > $(SIGNOFF_OUT)/wfvbc_bank.log 2>&1 & bank=$$!; \
+	$(MAKE) --no-print-directory signoff-bank SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release > $(SIGNOFF_OUT)/wfvbc_bank.log 2>&1 & bank=$$!; \
 	$(MAKE) --no-print-directory LEVEL=wfvbc gds views scan-shift-top || status=1; \
 	wait $$bank || status=1; cat $(SIGNOFF_OUT)/wfvbc_bank.log; \
-	$(MAKE) --no-print-directory signoff-top SIGNOFF_FLAGS='--release $(SIGNOFF_RECORD)' || status=1; \
+	$(MAKE) --no-print-directory signoff-top SIGNOFF_FLAGS=--release || status=1; \
 	for level in wfvbc_bank wfvbc; do \
 	  $(MAKE) --no-print-directory views-spef LEVEL=$$level || status=1; \
 	  $(MAKE) --no-print-directory views-check VIEWS_LEVEL=$$level || status=1; \

@@ -156,3 +156,13 @@ One row a run that decided something. Slack in ps at SS unless marked, area in u
      - see record
      - 3,529 after the tree's repair
      - tree_trial_001
+   * - release_002
+     - both, ``make signoff`` in a clean clone of 8ddab7e, then sign-off by hand (record, then release)
+     - GDS and views of both levels; SIGNOFF PASS on both levels; own clock report fails two own budgets, so no release
+     - bank +5.5, top +85.6 (sign-off)
+     - 0
+     - bank +4.8 (FF), top +3.7 (FF)
+     - 0
+     - 0
+     - bank 3,349, top 3,533
+     - release_002

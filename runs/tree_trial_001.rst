@@ -95,3 +95,27 @@ Attempt 3 stood the register root buffer beside the port (commit 8ddab7e) and wa
    * - Setup at SS after the repair
      - +86.4 ps
      - +105.6 ps
+
+Attempt 3 then went through global route and into detailed route:
+
+.. list-table:: Global route and the detailed router's first pass
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.0 (release_001)
+     - Attempt 3
+   * - Hold cells added at global route
+     - 225
+     - 46 (1,208 in all, 3.4%)
+   * - Global route: overflow, wire length
+     - 0
+     - 0, 404,525 um
+   * - Setup at SS and hold at FF after global route
+     - 
+     - +95.8 ps, +6.6 ps
+   * - Violations after the first detailed-route pass
+     - 16,679
+     - 8,087 (22.4 minutes on 4 threads)
+
+The first pass's violations are now spread over M2 (826 shorts, 1,128 end-of-line keep-outs, 1,297 to recheck) and M3 (612 spacing, 946 to recheck), with 368,671 um of wire. The rest of the detailed route was not waited for; the release run (release_002) routes the same flow on 8 threads.

@@ -212,8 +212,10 @@ if {[info commands read_liberty] eq ""} {
   # TIMING ARCS
   # A clock is a pin that the Liberty flags as clock. Every other input needs a setup and a hold
   # arc from a clock, and every output an arc from a clock, except the pins that the model's SDC
-  # holds constant by case analysis, which write_timing_model leaves without arcs.
+  # holds constant by case analysis, which write_timing_model leaves without arcs, and the
+  # asynchronous inputs whose hold it sets false from the port, which keep their setup arc only.
   set constant {}
+  set no_hold {}
   set timing_sdc $views/$level.timing.sdc
   if {[file isfile $timing_sdc]} {
     set handle [open $timing_sdc]
@@ -221,9 +223,13 @@ if {[info commands read_liberty] eq ""} {
       if {[regexp {^\s*set_case_analysis\s+\S+\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} $line -> names]} {
         lappend constant {*}$names
       }
+      if {[regexp {^\s*set_false_path\s+-hold\s+-from\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} $line -> names]} {
+        lappend no_hold {*}$names
+      }
     }
     close $handle
     say "INFO  arcs: constant by case analysis in $timing_sdc: [expr {[llength $constant] ? [join $constant { }] : "none"}]"
+    say "INFO  arcs: hold set false from the port in $timing_sdc: [expr {[llength $no_hold] ? [join $no_hold { }] : "none"}]"
   } else {
     say "INFO  arcs: no $timing_sdc, no pin is taken as constant"
   }
@@ -271,6 +277,9 @@ if {[info commands read_liberty] eq ""} {
       }
       if {$direction eq "input"} {
         foreach role {setup hold} {
+          if {$role eq "hold" && $name in $no_hold} {
+            continue
+          }
           if {![dict exists [set $role] $name]} {
             lappend bad "input $name has no $role arc from a clock"
           }

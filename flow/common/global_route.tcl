@@ -134,14 +134,16 @@ if {[llength $srams] > 0} {
     global_route -end_incremental
     estimate_parasitics -global_routing
 
-    set open_srams {}
+    # Every SRAM is judged again in the next round, since an incremental
+    # route can move one that took no step: in release_002's bank u_tag/g_way[2]
+    # went from 273.5 to 244.0 ps that way and stayed there.
     foreach entry $stepped {
       lassign $entry inst before
       set name [$inst getName]
       set after [clock_arrival [sta::find_pin $name/clk] ss]
       dict set step_size $name [expr {max(1.0, $after - $before)}]
-      lappend open_srams $inst
     }
+    set open_srams [expr {[llength $stepped] > 0 ? $srams : {}}]
   }
   foreach inst $srams {
     set end [clock_arrival [sta::find_pin [$inst getName]/clk] ss]

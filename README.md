@@ -6,11 +6,11 @@ Whitefish-VBC is the snapshot-aware extent-map cache of a storage DPU. It maps a
 
 ![Routed top, run release_001 (the same picture as closure_001's)](doc/images/wfvbc_route.png)
 
-## Release 1.0
+![Routed top, run release_002 (commit 8ddab7e, not a release)](doc/images/wfvbc_route_release_002.png)
 
-Release 1.0 is commit **22a15b0**. Run release_001 is `make signoff` in a clean clone of that commit: it built both levels to GDS and views, ran `signoff run --release` on each level (every check, with the release bars: any open item fails) and the project's own checks, and ended with `MAKE SIGNOFF: every step passed`. Both levels say SIGNOFF PASS under `--release`, every own check passes, and `signoff/pending` is empty. Every figure equals that of the earlier clean-clone run closure_001 (commit ee4cb31, the same layout inputs). The RTL is frozen at commit 717a741. The runs are described in `runs/`, release_001 in `runs/release_001.rst` with its excerpts in `runs/release_001/`.
+## Release 1.0 and the work towards 1.1
 
-To build the release:
+Release 1.0 is commit **22a15b0** (tag `v1.0`) and stays the signed-off release. Run release_001 is `make signoff` in a clean clone of that commit: it built both levels to GDS and views, ran `signoff run --release` on each level and the project's own checks, and ended with `MAKE SIGNOFF: every step passed` (`runs/release_001.rst`). To build it:
 
 ```sh
 git checkout 22a15b0
@@ -20,7 +20,15 @@ make signoff                               # about 3.5 hours on 15 cores, 8 thre
 
 The hand-off views are then in `build/wfvbc/views` and `build/wfvbc_bank/views` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, SDC for each mode), the sign-off reports in `build/signoff/LEVEL`, and the own checks in `build/own_checks`. `doc/integration.rst` lists each view with how it was checked.
 
-Later commits change only documents, run records and report scripts (`make clock-report`, `make flat-timing` and `make port-budgets` write fuller reports, with the same judgement); none changes an input of the layout, so `make signoff` at 22a15b0 stays reproducible.
+Release 1.1 is to take back the area that release 1.0's hold repair spent, at its cause. Since 22a15b0 the flow has changed as follows:
+- a stage after the tree (`flow/common/scan_order.tcl`) puts every chain of both levels in an order that keeps each leaf's flops together and steps from later to earlier clocks, with the chain's ends at its ports (scan_trial_001);
+- the top's tree gives pass-through stage 1 a branch of its own, aimed 35 ps ahead of the top's flops, stands its register root beside the clock port and splits any leaf far slower than its siblings (tree_trial_001);
+- the top's global placement fills the foot band evenly;
+- the bank's port budgets are split again so that both sides meet them (specification, section Partition port budgets);
+- the global-route stage judges every SRAM clock in every round of its balance;
+- `make views-check` reads each level's LEF and Liberty against its netlist and runs in `make signoff` on both levels; `make signoff-record` writes the sign-off record in runs of its own.
+
+Run release_002 built commit 8ddab7e from a clean clone (`runs/release_002.rst`). Both levels say SIGNOFF PASS on it, and it meets the hold-cell, foot and route targets of release 1.1, but it is no release: its own clock report failed two of the project's clock budgets, and `make signoff` did not end with every step passing. The commit after it carries the fix of one cause, and `runs/signoff.csv` holds release_002's figures.
 
 ## Targets and results
 
@@ -45,6 +53,22 @@ The figures come from run release_001 (commit 22a15b0).
 | RTL coverage | 90% lines and branches | 99.8% lines, 97.9% branches (bank sign-off run) | bank_004 |
 | Placed cells (planned 113,000) | estimate | bank 24,903 each; top 20,343; whole block 119,955 | release_001 |
 
+Release 1.1's targets against run release_002 (commit 8ddab7e, not a release; `runs/release_002.rst`):
+
+| Figure | Release 1.0 (release_001) | Release 1.1 target | release_002 |
+|---|---|---|---|
+| Top hold cells | 3,231, 8.85% | at most 1,615 | 1,210, 3.49% |
+| Bank hold cells | 2,921, 6.08% | at most 1,460 | 813, 1.77% |
+| Hold at FF, bank / top (sign-off) | +4.2 / +0.5 ps | at least 0 | +4.8 / +3.7 ps |
+| Setup at SS, bank / top (sign-off) | +15.1 / +68.8 ps | at least 0 | +5.5 / +85.6 ps |
+| Flat insertion, late derated at SS | 476.9 to 538.3 ps | at most 595 ps | 445.1 to 523.8 ps |
+| Window across both levels | 61.4 ps | at most 100 ps | 78.7 ps |
+| Top port skew (sign-off) | 25.8 ps SS, 28.3 ps FF | within 55.6 ps | 36.9 ps |
+| Densest 10 um square of the spine after placement | 98.0% | at most 80% | 73.7% (the foot 45.7%) |
+| Top detailed route, first-pass violations and time | 16,679, 86.8 min | at most half | 8,043, 38.0 min |
+| Bank port budgets, each group and bank | four overruns | met by both sides | not yet measured on release_002 (`make port-budgets`) |
+| SIGNOFF PASS --release on both levels, every own check | pass | pass | sign-off passes on both levels; the clock report fails two own budgets |
+
 ## Status
 
 Release 1.0 (commit 22a15b0) is signed off. One `make signoff` from a clean clone of it (release_001) gave SIGNOFF PASS under `signoff run --release` on the bank and on the top, every own check passed (flat timing, clock report, design figures, four-state simulation), the whole-block scan shift passed, and `signoff/pending` is empty. The same figures came from closure_001 at ee4cb31.
@@ -63,16 +87,15 @@ Closed:
 - the cause of top_004's leftover route shorts (a signal on M7 over u_bank0's edge with vias onto the bank's M6 blockage), removed by an M7 routing blockage over every bank: the top's detailed route now ends with no violation by itself (95.5 minutes).
 
 Open:
-- the foot of the spine is 93% to 98% full in its densest 10 um squares, because the top's global placement step scales the placer's heights into its band rather than filling the band evenly. The detailed router's first pass leaves about 17,000 violations there, mostly on M2 and M3, and the top's detailed route takes 87 to 95 minutes. Filling the band evenly cleared the crowding but took the top's hold cells to 10.0% of its area, and a fill cap by row cleared nothing (foot_trial_001); the tree's skew must come down first;
-- hold cells: the top's 3,231 (8.85% of its cell area) are mostly on scan (1,841, most between response-FIFO flops) and on `dma_wd_in` into stage 1 (1,152), both from clock skew that the top's tree could remove (`make hold-classes`);
-- inside the bank's port budgets, the top's segment overruns in four places, each covered by the bank's margin inside with positive flat slack: the scan ports (up to 309 ps; they carry the chip's scan budget straight to the banks), `init_done`/`free_count` of `u_bank2` (35.0 ps at setup) and the response of `u_bank1` (5.3 ps at hold). No budget was moved; a rebuilt bank must keep those margins (specification, section Partition budgets as delivered);
+- release 1.1 is not signed off. Run release_002 (commit 8ddab7e) met the hold-cell, foot and route targets and passed sign-off on both levels, but its clock report failed two of the project's own clock budgets: the SRAM clock pin of `u_tag/g_way[2]` landed at 212.6 ps from the bank's pin against the floor of 222 ps, because the global-route stage's SRAM clock balance judged only the SRAMs stepped in the round before (fixed since, not yet rebuilt), and the top's flops landed at 445.5 to 474.2 ps and stage 1 at 423.9 ps against 452 to 520 ps (and 440 to 480 ps planned for stage 1), since the top's tree came out 20 to 25 ps earlier at sign-off than at the tree step's estimate (not fixed; the register chain's target needs that allowance or a second balance on routed parasitics). The flat targets hold (445.1 to 523.8 ps, window 78.7 ps). A clean-clone `make signoff` of a commit with both fixes and its record is still to be run;
+- the bank's setup slack fell from +15.1 to +5.5 ps in release_002 (an SRAM read of `u_pool/g_ram[1]` into a pool-queue clock gate), the SRAM clock offset again;
+- the top's tree step now takes 33 minutes, most of it in trials of its delay steps;
 - the bank's SRAM clock pins land up to 15 ps after its latest flop, which costs the hop loop about 42 ps (39.0 ps of slack left at SS, `make hop-loop`); the delay steps at the SRAM pins are about 40 ps;
 - four mutants survive. Two change only which free index the allocator hands out, one flips a spare tag bit, and one adds pool reads that no output uses. The specification leaves all four unobservable at the ports;
-- the top's tree step takes 23 to 28 minutes, most of it in trials of its delay steps;
 - the route repair stage stays in the flow as a guard and logs when it acts (it passed through in closure_001 and release_001). Its pass-through copies the database with the input's date, so each later `make` call reruns it (0 s);
-- the top's hold at FF is met by 0.5 ps, and the top's own flops start 2.7 ps inside their budget (454.7 ps against 452 ps);
-- `runs/signoff.csv` holds top_004's figures, which the record checks of closure_001 and release_001 found within their 2% bounds;
-- ASAP7 has one extraction rule set, so the SPEF of the three corners are the same file; the top's own Liberty and LEF views have not been read by any run; the SRAMs' typical-only models make every SRAM arc, the SRAMs' power and the IR drop estimates.
+- in release 1.0 the top's hold at FF is met by 0.5 ps, and the top's own flops start 2.7 ps inside their budget (454.7 ps against 452 ps);
+- `runs/signoff.csv` holds release_002's figures (recorded in runs of their own), so a `make signoff` of release 1.0's commit compares with the record that it carries, and a later layout must be recorded before its release run;
+- ASAP7 has one extraction rule set, so the SPEF of the three corners are the same file; the SRAMs' typical-only models make every SRAM arc, the SRAMs' power and the IR drop estimates.
 
 Sign-off is the machine's `signoff` command: only its SIGNOFF PASS counts. The project's own checks (`make own-checks`) cover what it does not measure: flat timing across both levels, insertion and skew at every sink, utilization, channels, SLVT share, hold-buffer area and a four-state reset simulation.
 
