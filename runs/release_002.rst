@@ -11,7 +11,7 @@ Results
 -------
 
 * Bank: SIGNOFF PASS, 28 checks passed in the record run and 29 in the release run (``signoff run signoff/wfvbc_bank.toml -j 6 --release``, with the record: 19 of 19), setup +5.5 ps at SS (an SRAM read of ``u_pool/g_ram[1]`` into the gating check of ``u_pool_queue/g_entry[1].u_gate``), hold +4.8 ps at FF, IR drop 0.53%.
-* Top: SIGNOFF PASS, 28 checks passed in the record run (``signoff run signoff/wfvbc.toml -j 8 --record``), setup +85.6 ps at SS, hold +3.7 ps at FF, port skew 36.9 ps against 55.6 ps, clock slew 34.1 ps, IR drop 1.85%, DRC, LVS and routing clean. The top's release run (``signoff run signoff/wfvbc.toml -j 6 --release``, its own output folder) had passed every check up to the mutants when this record was written, and its end is not recorded here.
+* Top: SIGNOFF PASS, 28 checks passed in the record run (``signoff run signoff/wfvbc.toml -j 8 --record``), setup +85.6 ps at SS, hold +3.7 ps at FF, port skew 36.9 ps against 55.6 ps, clock slew 34.1 ps, IR drop 1.85%, DRC, LVS and routing clean. The top's release run (``signoff run signoff/wfvbc.toml -j 6 --release``, in an output folder of its own, on the same build) then gave SIGNOFF PASS with 29 checks passed.
 * Own checks on the build, with the scripts of the commit after this record (see below): four-state simulation and design figures pass; the clock report fails on the two budgets above; flat timing passes in both modes (setup +8.5 ps at SS inside ``u_bank0``, hold +3.7 ps at FF in the top). The whole-block scan shift and the bank's scan shift passed on the reordered chains.
 * The top's views check failed on its first run: the top's Liberty has no hold arc from ``rst_n`` and ``ring_rst_n``, whose hold the SDC sets false from the port, since both are asynchronous and reach only a synchronizer. The check now passes such inputs, as it passes constant ones, and reads the top's views clean: 1,443 ports in the netlist, the abstract and each corner's model, same directions, 741 setup, 739 hold and 699 clock-to-output arcs a corner. The bank's views check passed.
 
@@ -92,6 +92,11 @@ Clock by sink group, flat, late derated at SS (``make clock-report``, ``groups.t
      - 466.4
      - 485.6
 
+Port budgets
+------------
+
+``make port-budgets`` (the commit after this record, which reads each group's budget from the bank's SDC of each mode) found every group of every bank met by both sides in both modes (``port_budgets.tsv``). The thinnest are ``scan_in`` at setup in mode ``func`` (11.9 ps inside, 12.9 ps outside at u_bank2, flat 29.5 ps) and the response at hold (15.7 ps inside, 20.0 ps outside against the minimum of -15 ps, flat 16.9 ps). The bank's setup from ``scan_in`` is 5 ps thinner than the 17 ps that the split expected from release 1.0; the path was not analysed further.
+
 Time
 ----
 
@@ -100,4 +105,4 @@ Bank flow about 50 minutes, of which detailed route 32.8. Top flow about 85 minu
 What was not run
 ----------------
 
-No ``make signoff`` ended with every step passing, so this is no release. The port-budget and hold-class reports were started on this build after its own checks and are not part of this record. The record of both levels in ``runs/signoff.csv`` is this run's.
+No ``make signoff`` ended with every step passing, so this is no release. The hold-class report was started on this build after its own checks and is not part of this record. The record of both levels in ``runs/signoff.csv`` is this run's.

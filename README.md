@@ -66,8 +66,8 @@ Release 1.1's targets against run release_002 (commit 8ddab7e, not a release; `r
 | Top port skew (sign-off) | 25.8 ps SS, 28.3 ps FF | within 55.6 ps | 36.9 ps |
 | Densest 10 um square of the spine after placement | 98.0% | at most 80% | 73.7% (the foot 45.7%) |
 | Top detailed route, first-pass violations and time | 16,679, 86.8 min | at most half | 8,043, 38.0 min |
-| Bank port budgets, each group and bank | four overruns | met by both sides | not yet measured on release_002 (`make port-budgets`) |
-| SIGNOFF PASS --release on both levels, every own check | pass | pass | sign-off passes on both levels; the clock report fails two own budgets |
+| Bank port budgets, each group and bank | four overruns | met by both sides | met by both sides in both modes; thinnest `scan_in` setup, 11.9 ps inside and 12.9 ps outside (`make port-budgets`) |
+| SIGNOFF PASS --release on both levels, every own check | pass | pass | SIGNOFF PASS --release on both levels (after a record run); the clock report fails two own budgets |
 
 ## Status
 
