@@ -92,6 +92,54 @@ Clock by sink group, flat, late derated at SS (``make clock-report``, ``groups.t
      - 466.4
      - 485.6
 
+Hold cells by class
+-------------------
+
+``make hold-classes`` on this build, against release_001 (``hold_classes.txt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class
+     - release_001
+     - release_002
+     - Mean skew at FF, release_002
+   * - Top, scan
+     - 1,841
+     - 429 (386 between response-FIFO flops)
+     - +36.7 ps
+   * - Top, ``dma_wd_in`` into stage 1
+     - 1,152
+     - 576
+     - -1.9 ps
+   * - Top, request port
+     - 225
+     - 202
+     - +54.3 ps
+   * - Top, other classes
+     - 13
+     - 3
+     - 
+   * - Bank, scan
+     - 2,412
+     - 344
+     - +20.9 ps
+   * - Bank, input ports
+     - 297
+     - 287
+     - +15.5 ps
+   * - Bank, SRAM pins
+     - 211
+     - 179
+     - +20.3 ps
+   * - Bank, other
+     - 1
+     - 3
+     - 
+
+Stage 1 now captures 1.9 ps before its reference launches at FF, where it captured 54 ps after, and takes one cell a bit instead of two: with both derates, the uncertainty and the library hold against a short input path, a register at the reference still needs about 40 ps of delay (specification, section Clocking). The top's remaining shift cells sit between response-FIFO flops, whose gated entries and ungated selects still lie 37 ps apart on average; no leaf was slow enough to be split.
+
 Port budgets
 ------------
 
@@ -105,4 +153,4 @@ Bank flow about 50 minutes, of which detailed route 32.8. Top flow about 85 minu
 What was not run
 ----------------
 
-No ``make signoff`` ended with every step passing, so this is no release. The hold-class report was started on this build after its own checks and is not part of this record. The record of both levels in ``runs/signoff.csv`` is this run's.
+No ``make signoff`` ended with every step passing, so this is no release.  The record of both levels in ``runs/signoff.csv`` is this run's.

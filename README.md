@@ -88,6 +88,7 @@ Closed:
 
 Open:
 - release 1.1 is not signed off. Run release_002 (commit 8ddab7e) met the hold-cell, foot and route targets and passed sign-off on both levels, but its clock report failed two of the project's own clock budgets: the SRAM clock pin of `u_tag/g_way[2]` landed at 212.6 ps from the bank's pin against the floor of 222 ps, because the global-route stage's SRAM clock balance judged only the SRAMs stepped in the round before (fixed since, not yet rebuilt), and the top's flops landed at 445.5 to 474.2 ps and stage 1 at 423.9 ps against 452 to 520 ps (and 440 to 480 ps planned for stage 1), since the top's tree came out 20 to 25 ps earlier at sign-off than at the tree step's estimate (not fixed; the register chain's target needs that allowance or a second balance on routed parasitics). The flat targets hold (445.1 to 523.8 ps, window 78.7 ps). A clean-clone `make signoff` of a commit with both fixes and its record is still to be run;
+- of the top's 1,210 hold cells in release_002, 576 are one a bit on `dma_wd_in` into stage 1 (now clocked at its reference, which still leaves about 40 ps of derate, uncertainty and library hold to cover) and 386 on shift paths between response-FIFO flops, whose gated and ungated leaves lie 37 ps apart on average (`make hold-classes`);
 - the bank's setup slack fell from +15.1 to +5.5 ps in release_002 (an SRAM read of `u_pool/g_ram[1]` into a pool-queue clock gate), the SRAM clock offset again;
 - the top's tree step now takes 33 minutes, most of it in trials of its delay steps;
 - the bank's SRAM clock pins land up to 15 ps after its latest flop, which costs the hop loop about 42 ps (39.0 ps of slack left at SS, `make hop-loop`); the delay steps at the SRAM pins are about 40 ps;
