@@ -698,6 +698,8 @@ Three bounds keep that move small.
 
 Moving stage 1 earlier costs its input's setup as much, about 35 ps at SS, against the 555 ps budget of ``dma_wd_in``; the top's setup slack on that group must stay at 30 ps or more. It also takes as much from the hold of stage 1 to stage 2, whose path carries the spine's wire from the foot to the head and is checked by the hold repair after the tree.
 
+The tree is balanced on placement estimates, and extraction after the route reads its wires faster. In release_002 the top's flops came out with their middle 14.3 ps before the middle of the banks' sinks, where the tree step had left them 0.9 ps from it, and the port registers at 423.9 to 428.8 ps nominal, under their budget. The ECO stage therefore trims the top's clock on the extracted wires before its timing repair: each delay step ahead of the register tree (``clk_balance_registers_*``) is tried at each threshold voltage of its own size, and keeps the one that brings the top flops' middle nearest the banks' middle; the port registers' own steps then bring their middle to 35 ps ahead of the top flops' middle, but no earlier than keeps their earliest flop 3 ps above 440 ps nominal (462 ps derated). A swap keeps the cell's size and footprint, so every wire stays as routed. Tried on release_002's routed top before the release run, it took the flops' middle from 482.4 to 498.2 ps (target 496.4) with three swaps and the port registers' from 447.2 to 472.0 ps (earliest 470.2 ps derated) with one; the worst setup slack at SS went from +71.4 to +69.2 ps and hold at FF stayed at +3.7 ps (run record release_003).
+
 .. list-table:: Expected hold cells by group, against release 1.0
    :header-rows: 1
    :widths: 40 20 40

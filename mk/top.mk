@@ -72,6 +72,9 @@ STAGE_SETTINGS_global_route := $(HOLD_SETTINGS) GRT_SETUP_MARGIN=$(GRT_SETUP_MAR
 # bank's insertion from the bank's final clock report.
 export BANK_CLOCK_REPORT := $(BANK_BUILD)/reports/6_final_clock.rpt
 STAGE_INPUTS_cts := $(BANK_CLOCK_REPORT) flow/common/clock_steps.tcl
+# The ECO stage trims the top's clock on extracted wires against the same
+# report (flow/wfvbc/eco_clock.tcl).
+STAGE_INPUTS_eco += $(BANK_CLOCK_REPORT) flow/common/clock_steps.tcl flow/wfvbc/eco_clock.tcl
 
 # PICTURE
 cells-picture: $(BUILD)/3_place_cells.png

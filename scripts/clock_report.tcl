@@ -8,7 +8,9 @@ set insertion_limit 595.0             ;# late and derated, every sink
 set window_limit 100.0                ;# across both levels
 set bank_range {222.0 285.0}          ;# every sink from the bank's pin, nominal
 set top_partition_range {228.0 250.0} ;# nominal
-set top_flop_range {452.0 520.0}      ;# nominal
+set top_flop_range {452.0 520.0}      ;# nominal, the top's flops other than its port registers
+set port_register_range {440.0 480.0} ;# nominal, pass-through stage 1 (specification, Clock plan by sink group)
+set port_register_pins u_passthrough/stage*
 set sram_offset 20.0                  ;# beyond the bank flops' range
 
 # Run by tclsh, this file is the driver. It starts itself in sta or openroad, once for each level and corner,
@@ -95,6 +97,20 @@ if {[info commands read_liberty] eq ""} {
       return {0 0 0 - -}
     }
     return [list $count $low $high $low_pin $high_pin]
+  }
+
+  # The rows whose pin matches pattern, and the rest.
+  proc split_rows {rows pattern} {
+    set matching {}
+    set rest {}
+    foreach row $rows {
+      if {[string match $pattern [lindex $row 0]]} {
+        lappend matching $row
+      } else {
+        lappend rest $row
+      }
+    }
+    return [list $matching $rest]
   }
 
   proc describe {figures} {
@@ -281,14 +297,19 @@ if {[info commands read_liberty] eq ""} {
         }
         top {
           set partitions [spread $rows $nominal top partition]
-          set flops [spread $rows $nominal top flop]
+          lassign [split_rows $rows $port_register_pins] port_rows flop_rows
+          set flops [spread $flop_rows $nominal top flop]
+          set ports [spread $port_rows $nominal top flop]
           if {$judged} {
             item [within $partitions $top_partition_range] "top tree $name" \
               "partition pins [describe $partitions], late nominal, range [join $top_partition_range { to }] ps"
             item [within $flops $top_flop_range] "top flops $name" \
               "[describe $flops], late nominal, range [join $top_flop_range { to }] ps"
+            item [within $ports $port_register_range] "top port registers $name" \
+              "[describe $ports], late nominal, range [join $port_register_range { to }] ps"
           } else {
-            say "INFO  top tree $name: partition pins [describe $partitions], flops [describe $flops], late nominal"
+            say "INFO  top tree $name: partition pins [describe $partitions], flops [describe $flops],\
+              port registers [describe $ports], late nominal"
           }
         }
       }

@@ -63,3 +63,60 @@ proc remove_step {inst} {
     estimate_parasitics -$::step_parasitics
   }
 }
+
+# The port that clocks a pin, through buffers, inverters and clock gates, or
+# "" where the walk ends elsewhere.
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 256 && $net ne "NULL"} {incr depth} {
+    set ports [$net getBTerms]
+    if {[llength $ports] > 0} {
+      return [[lindex $ports 0] getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set cell [$driver getInst]
+    set next NULL
+    foreach pin {CLK A} {
+      set input [$cell findITerm $pin]
+      if {$input ne "NULL"} {
+        set next $input
+        break
+      }
+    }
+    if {$next eq "NULL"} {
+      return ""
+    }
+    set net [$next getNet]
+  }
+  return ""
+}
+
+# The earliest and latest sink (flops and SRAM clock pins) and the flops'
+# mean, late derated at SS, from a routed bank's final clock report:
+# {low high mean}.
+proc bank_clock_report {file} {
+  set flop_mean ""
+  set in_ss 0
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^corner (\S+),} $line -> corner]} {
+      set in_ss [expr {$corner eq "ss"}]
+    } elseif {$in_ss && [regexp {^flops\s+(\S+)\s+(\S+)\s+(\S+)\s+(\d+)} $line -> low mean high count]} {
+      set flop_mean $mean
+      set flop_low $low
+      set flop_high $high
+    } elseif {$in_ss && [regexp {^SRAM clock pins\s+(\S+)\s+(\S+)\s+(\S+)\s+(\d+)} $line -> low mean high count]} {
+      set sram_low $low
+      set sram_high $high
+      break
+    }
+  }
+  close $stream
+  if {$flop_mean eq "" || ![info exists sram_low]} {
+    error "no SS flop and SRAM lines in $file"
+  }
+  return [list [expr {min($flop_low, $sram_low)}] [expr {max($flop_high, $sram_high)}] $flop_mean]
+}

@@ -69,6 +69,19 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
+# CLOCK TRIM
+# A level may trim its clock on the extracted wires first, by swaps of the
+# same kind, so that the repairs below see the clock that it leaves
+# (flow/LEVEL/eco_clock.tcl).
+set clock_hook $::env(FLOW_DIR)/$::env(DESIGN_NAME)/eco_clock.tcl
+if {[file exists $clock_hook]} {
+  source $clock_hook
+  set out [open $timing a]
+  puts $out "after the clock trim ($reports/5_3_eco_clock.rpt)"
+  close $out
+  report_corner_slacks $timing {ss ff}
+}
+
 proc masters {} {
   set found {}
   foreach inst [$::block getInsts] {

@@ -30,29 +30,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # The mean late derated arrival at the bank's flops from its own clk pin, at
 # SS, from the routed bank's final clock report. A bank flop's flat
 # insertion is the top's arrival at the bank's clk pin plus this.
-set bank_report $::env(BANK_CLOCK_REPORT)
-set bank_mean ""
-set in_ss 0
-set stream [open $bank_report]
-while {[gets $stream line] >= 0} {
-  if {[regexp {^corner (\S+),} $line -> corner]} {
-    set in_ss [expr {$corner eq "ss"}]
-  } elseif {$in_ss && [regexp {^flops\s+(\S+)\s+(\S+)\s+(\S+)\s+(\d+)} $line -> low mean high count]} {
-    set bank_mean $mean
-    set bank_low $low
-    set bank_high $high
-  } elseif {$in_ss && [regexp {^SRAM clock pins\s+(\S+)\s+(\S+)\s+(\S+)\s+(\d+)} $line -> low mean high count]} {
-    set sram_low $low
-    set sram_high $high
-    break
-  }
-}
-close $stream
-if {$bank_mean eq "" || ![info exists sram_low]} {
-  error "no SS flop and SRAM lines in $bank_report"
-}
-set bank_low [expr {min($bank_low, $sram_low)}]
-set bank_high [expr {max($bank_high, $sram_high)}]
+lassign [bank_clock_report $::env(BANK_CLOCK_REPORT)] bank_low bank_high bank_mean
 set bank_middle [expr {($bank_low + $bank_high) / 2}]
 puts [format "cts: bank sinks %.1f to %.1f ps from the bank's clk pin, flop mean %.1f" $bank_low $bank_high $bank_mean]
 
@@ -175,35 +153,7 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
 # CLOCK DOMAINS
-# Port that clocks a pin, through buffers, inverters and clock gates.
-proc clock_port {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 256 && $net ne "NULL"} {incr depth} {
-    set ports [$net getBTerms]
-    if {[llength $ports] > 0} {
-      return [[lindex $ports 0] getName]
-    }
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set cell [$driver getInst]
-    set next NULL
-    foreach pin {CLK A} {
-      set input [$cell findITerm $pin]
-      if {$input ne "NULL"} {
-        set next $input
-        break
-      }
-    }
-    if {$next eq "NULL"} {
-      return ""
-    }
-    set net [$next getNet]
-  }
-  return ""
-}
-
+# clock_port (clock_steps.tcl) names the port that clocks a pin.
 set clk_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]] && [clock_port [$inst findITerm CLK]] eq "clk"} {
@@ -247,6 +197,10 @@ proc report_balance {label} {
 # keeps the window across both levels smallest. Each step is one buffer,
 # and each chain stops at the step that lands closest.
 set pin_target 257.0                    ;# ps, late derated at SS
+# On extracted wires the register tree comes out faster against the bank
+# trunks than the placement estimate here says (release_002: the top flops'
+# middle 14.3 ps before the banks' middle at sign-off, after 0.9 ps here).
+# The ECO stage trims that on the extracted wires (flow/wfvbc/eco_clock.tcl).
 
 # The middle of the top's flop range, on one flop of each leaf net.
 proc middle {} {
