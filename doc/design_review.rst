@@ -106,7 +106,7 @@ The plan was reviewed by working concrete request sequences, floorplan figures a
 Clock and scan plan, release 1.1
 --------------------------------
 
-The clock and scan plan of release 1.1 (specification, sections Clocking and Resets and scan) was read on its own against the statement of work, working the hold of a port register at FF, the bank pins' arrival, the 595 ps limit and the 100 ps window, the port-skew bar and chain steps across a clock gate through it. The first draft moved the port registers 40 ps ahead of the reference at FF. Each row gives what that read found and what the plan now says.
+The clock and scan plan of release 1.1 (specification, sections Clocking and Resets and scan) was read on its own against the statement of work, working the hold of a port register at FF, the bank pins' arrival, the 595 ps limit and the 100 ps window, the port-skew bar and chain steps across a clock gate through it. The first draft moved the port registers 40 ps ahead of the reference at FF. Rows C1 to C17 give what that read found and what the plan now says. Rows C18 and C19 were found later, by the project's clock report on run release_002.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +202,13 @@ The clock and scan plan of release 1.1 (specification, sections Clocking and Res
      - minor
      - The plan gives the expected hold cells by group.
      - ``make hold-classes``, release_002
+   * - C18
+     - Found by the clock report of release_002, not by the read: the global-route stage's SRAM clock balance judged only the SRAMs stepped in the round before, and an incremental route moved ``u_tag/g_way[2]`` from 273.5 to 244.0 ps, where it stayed, 212.6 ps nominal at sign-off against the bank budget's floor of 222 ps.
+     - major
+     - Every SRAM is judged in every round, and the balance ends only after a round that steps none.
+     - ``make clock-report``, release_003
+   * - C19
+     - Found by the clock report of release_002: the plan set the top's register chain and the port registers' chain on the tree step's placement estimate, and on extracted wires the top's flops came out 14.3 ps before the banks' middle (445.5 ps nominal at the earliest, under 452 ps) and the port registers at 423.9 ps nominal, under their 440 ps.
+     - major
+     - The ECO stage trims both chains on the extracted wires by threshold-voltage swaps of their delay steps (specification, section Clock plan by sink group), and the clock report judges the port registers against their own budget.
+     - ``make clock-report``, release_003
