@@ -101,9 +101,27 @@ proc changed {before} {
 }
 
 # SETUP
+# repair_timing ends with a last-gasp phase that resizes cells whatever the
+# sequence says: in release_003's first bank build it took u_alloc/place1571
+# from BUFx4f to BUFx12f on the routed block, which overlapped its neighbour
+# and stopped the fill stage. The phase is skipped, and any cell whose size
+# or function changed anyway stops the stage, since its pins would no longer
+# meet their wires.
+proc flavour_stem {name} {
+  if {[regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> stem]} {
+    return $stem
+  }
+  return $name
+}
 set before [masters]
 if {[worst ss max] < 0} {
-  repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -repair_tns 100 -verbose
+  repair_timing -setup -sequence vt_swap -skip_last_gasp -setup_margin $setup_margin -repair_tns 100 -verbose
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[flavour_stem [dict get $before $name]] ne [flavour_stem [[$inst getMaster] getName]]} {
+    error "eco: setup repair changed $name from [dict get $before $name] to [[$inst getMaster] getName], not a threshold-voltage swap"
+  }
 }
 set setup_swaps [changed $before]
 
