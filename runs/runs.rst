@@ -166,3 +166,13 @@ One row a run that decided something. Slack in ps at SS unless marked, area in u
      - 0
      - bank 3,349, top 3,533
      - release_002
+   * - release_003
+     - both, clean clone of 56790a1 built to GDS, brought to 7b76f08 after the bank's ECO resized a buffer; record runs of both levels
+     - bank SIGNOFF PASS (record run); top SIGNOFF FAIL on hold and slew; clock report passes every own budget; no release
+     - bank +7.2, top +37.9 (sign-off)
+     - 0
+     - bank +4.5 (FF), top -11.5 (SS), -6.5 (FF)
+     - 0
+     - 0
+     - bank 3,349, top 3,483
+     - release_003

@@ -5,10 +5,6 @@ source $::env(FLOW_DIR)/common/cell_report.tcl
 open_stage_db
 read_corner_libraries
 
-# Port budgets follow the tree through the SDC's mean clock arrival, so the
-# SDC is read with the tree marked as built.
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 set_wire_rc -clock -layer M5
 set reports $::env(REPORT_DIR)
@@ -38,6 +34,16 @@ unset_dont_use [get_lib_cells */SDFH*]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
+
+# Port budgets follow the tree through the SDC's mean clock arrival, so the
+# SDC is read with the tree marked as built, and only once the wires are
+# estimated: the SDC takes the register nearest the mean as its reference
+# when it is read. Read before, it picked its reference on arrivals without
+# wires, and in release_003 the top's inputs were repaired against a
+# register that a fresh session, with wires, no longer takes; the same
+# database read 11.8 ps short of hold at SS there.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
 
 proc cell_area {inst} {
   set master [$inst getMaster]

@@ -4,8 +4,6 @@ source $::env(FLOW_DIR)/common/corners.tcl
 source $::env(FLOW_DIR)/common/cell_report.tcl
 open_stage_db
 read_corner_libraries
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 set reports $::env(REPORT_DIR)
 file mkdir $reports
@@ -65,6 +63,12 @@ pin_access
 global_route -congestion_iterations 30 \
   -congestion_report_file $reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# The SDC takes the register nearest the mean clock arrival as the
+# reference of the inputs when it is read, so it is read once the wires are
+# estimated (cts_repair.tcl says why).
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
 
 set timing $reports/5_1_grt_timing.rpt
 file delete $timing

@@ -26,9 +26,14 @@ Release 1.1 is to take back the area that release 1.0's hold repair spent, at it
 - the top's global placement fills the foot band evenly;
 - the bank's port budgets are split again so that both sides meet them (specification, section Partition port budgets);
 - the global-route stage judges every SRAM clock in every round of its balance;
-- `make views-check` reads each level's LEF and Liberty against its netlist and runs in `make signoff` on both levels; `make signoff-record` writes the sign-off record in runs of its own.
+- `make views-check` reads each level's LEF and Liberty against its netlist and runs in `make signoff` on both levels; `make signoff-record` writes the sign-off record in runs of its own;
+- the top's ECO stage trims its clock on the extracted wires (`flow/wfvbc/eco_clock.tcl`): threshold-voltage swaps of the register chain's and the port registers' delay steps bring the top flops' middle to the banks' middle and keep the port registers at or above their budget of 440 ps nominal, which the clock report now judges on its own (56790a1);
+- the ECO's setup repair skips `repair_timing`'s last-gasp phase, which had resized a buffer on the routed bank, and stops on any change of size (7b76f08);
+- the tree's repair and the global-route stage read the SDC only once the wires are estimated, since the SDC takes the register nearest the mean clock arrival as the inputs' reference when it is read (after release_003; not yet rebuilt).
 
-Run release_002 built commit 8ddab7e from a clean clone (`runs/release_002.rst`). Both levels say SIGNOFF PASS on it, and it meets the hold-cell, foot and route targets of release 1.1, but it is no release: its own clock report failed two of the project's clock budgets, and `make signoff` did not end with every step passing. The commit after it carries the fix of one cause, and `runs/signoff.csv` holds release_002's figures.
+Run release_002 built commit 8ddab7e from a clean clone (`runs/release_002.rst`). Both levels say SIGNOFF PASS on it, and it meets the hold-cell, foot and route targets of release 1.1, but it is no release: its own clock report failed two of the project's clock budgets, and `make signoff` did not end with every step passing. `runs/signoff.csv` holds release_002's figures.
+
+Run release_003 built commit 56790a1 from a clean clone, brought to 7b76f08 after the bank's ECO stopped on a resized buffer (`runs/release_003.rst`). The clock report passes on it (both budgets that release_002 missed are met), and the bank says SIGNOFF PASS, but the top fails sign-off: hold by 11.5 ps at SS on 135 endpoints and by 6.5 ps at FF on two, and 15 pins over the slew limit. The top's inputs were repaired against a reference register that the SDC had picked on arrivals without wires; the stages now read the SDC after the wires are estimated, which is not yet rebuilt.
 
 ## Targets and results
 
@@ -53,21 +58,21 @@ The figures come from run release_001 (commit 22a15b0).
 | RTL coverage | 90% lines and branches | 99.8% lines, 97.9% branches (bank sign-off run) | bank_004 |
 | Placed cells (planned 113,000) | estimate | bank 24,903 each; top 20,343; whole block 119,955 | release_001 |
 
-Release 1.1's targets against run release_002 (commit 8ddab7e, not a release; `runs/release_002.rst`):
+Release 1.1's targets against runs release_002 (commit 8ddab7e) and release_003 (commit 7b76f08), neither a release (`runs/release_002.rst`, `runs/release_003.rst`):
 
-| Figure | Release 1.0 (release_001) | Release 1.1 target | release_002 |
-|---|---|---|---|
-| Top hold cells | 3,231, 8.85% | at most 1,615 | 1,210, 3.49% |
-| Bank hold cells | 2,921, 6.08% | at most 1,460 | 813, 1.77% |
-| Hold at FF, bank / top (sign-off) | +4.2 / +0.5 ps | at least 0 | +4.8 / +3.7 ps |
-| Setup at SS, bank / top (sign-off) | +15.1 / +68.8 ps | at least 0 | +5.5 / +85.6 ps |
-| Flat insertion, late derated at SS | 476.9 to 538.3 ps | at most 595 ps | 445.1 to 523.8 ps |
-| Window across both levels | 61.4 ps | at most 100 ps | 78.7 ps |
-| Top port skew (sign-off) | 25.8 ps SS, 28.3 ps FF | within 55.6 ps | 36.9 ps |
-| Densest 10 um square of the spine after placement | 98.0% | at most 80% | 73.7% (the foot 45.7%) |
-| Top detailed route, first-pass violations and time | 16,679, 86.8 min | at most half | 8,043, 38.0 min |
-| Bank port budgets, each group and bank | four overruns | met by both sides | met by both sides in both modes; thinnest `scan_in` setup, 11.9 ps inside and 12.9 ps outside (`make port-budgets`) |
-| SIGNOFF PASS --release on both levels, every own check | pass | pass | SIGNOFF PASS --release on both levels (after a record run); the clock report fails two own budgets |
+| Figure | Release 1.0 (release_001) | Release 1.1 target | release_002 | release_003 |
+|---|---|---|---|---|
+| Top hold cells | 3,231, 8.85% | at most 1,615 | 1,210, 3.49% | 678, 1.99% (hold fails) |
+| Bank hold cells | 2,921, 6.08% | at most 1,460 | 813, 1.77% | 813, 1.77% |
+| Hold at FF, bank / top (sign-off) | +4.2 / +0.5 ps | at least 0 | +4.8 / +3.7 ps | +4.5 / -6.5 ps |
+| Setup at SS, bank / top (sign-off) | +15.1 / +68.8 ps | at least 0 | +5.5 / +85.6 ps | +7.2 / +37.9 ps |
+| Flat insertion, late derated at SS | 476.9 to 538.3 ps | at most 595 ps | 445.1 to 523.8 ps | 462.9 to 533.6 ps |
+| Window across both levels | 61.4 ps | at most 100 ps | 78.7 ps | 70.7 ps |
+| Top port skew (sign-off) | 25.8 ps SS, 28.3 ps FF | within 55.6 ps | 36.9 ps | 45.7 ps |
+| Densest 10 um square of the spine after placement | 98.0% | at most 80% | 73.7% (the foot 45.7%) | 74.5% |
+| Top detailed route, first-pass violations and time | 16,679, 86.8 min | at most half | 8,043, 38.0 min | 8,368, 38.4 min |
+| Bank port budgets, each group and bank | four overruns | met by both sides | met by both sides in both modes; thinnest `scan_in` setup, 11.9 ps inside and 12.9 ps outside (`make port-budgets`) | not run on this build |
+| SIGNOFF PASS --release on both levels, every own check | pass | pass | SIGNOFF PASS --release on both levels (after a record run); the clock report fails two own budgets | bank SIGNOFF PASS (record run); top SIGNOFF FAIL (hold, slew); clock report, design figures, four-state pass |
 
 ## Status
 
@@ -87,9 +92,9 @@ Closed:
 - the cause of top_004's leftover route shorts (a signal on M7 over u_bank0's edge with vias onto the bank's M6 blockage), removed by an M7 routing blockage over every bank: the top's detailed route now ends with no violation by itself (95.5 minutes).
 
 Open:
-- release 1.1 is not signed off. Run release_002 (commit 8ddab7e) met the hold-cell, foot and route targets and passed sign-off on both levels, but its clock report failed two of the project's own clock budgets: the SRAM clock pin of `u_tag/g_way[2]` landed at 212.6 ps from the bank's pin against the floor of 222 ps, because the global-route stage's SRAM clock balance judged only the SRAMs stepped in the round before (fixed since, not yet rebuilt), and the top's flops landed at 445.5 to 474.2 ps and stage 1 at 423.9 ps against 452 to 520 ps (and 440 to 480 ps planned for stage 1), since the top's tree came out 20 to 25 ps earlier at sign-off than at the tree step's estimate (not fixed; the register chain's target needs that allowance or a second balance on routed parasitics). The flat targets hold (445.1 to 523.8 ps, window 78.7 ps). A clean-clone `make signoff` of a commit with both fixes and its record is still to be run;
-- of the top's 1,210 hold cells in release_002, 576 are one a bit on `dma_wd_in` into stage 1 (now clocked at its reference, which still leaves about 40 ps of derate, uncertainty and library hold to cover) and 386 on shift paths between response-FIFO flops, whose gated and ungated leaves lie 37 ps apart on average (`make hold-classes`);
-- the bank's setup slack fell from +15.1 to +5.5 ps in release_002 (an SRAM read of `u_pool/g_ram[1]` into a pool-queue clock gate), the SRAM clock offset again;
+- release 1.1 is not signed off. Run release_003 (commit 7b76f08, `runs/release_003.rst`) meets every clock budget of the project (top flops 469.4 to 506.3 ps, port registers 440.8 to 447.2 ps nominal; flat 462.9 to 533.6 ps, window 70.7 ps) and the bank says SIGNOFF PASS, but the top fails sign-off on hold (-11.5 ps at SS on 135 endpoints, -6.5 ps at FF on two; inputs timed from the reference register into pass-through stage 1 and the response FIFOs' scan inputs) and on slew (15 pins up to 0.334 ns against 0.32 ns, on nets of the response FIFOs such as the one that `gen_fifo[3].u_fifo/place4954`, a BUFx5 that placement added, drives; the ECO swapped no cell there, and the cause is not yet analysed). The global-route stage's hold repair reached its 8 ps margin and its closing steps left 310 endpoints failing; the stages read the SDC before estimating wires, so the SDC picked the inputs' reference register on arrivals without wires, and a fresh session of the tree's repaired database, with wires, reads 11.8 ps short of hold at SS. The read now comes after the estimate (not yet rebuilt). Still to do: rebuild the top from its tree's repair, check hold after each closing step of the global-route stage, find the slew misses' cause, then `make signoff-record` and a clean-clone `make signoff`;
+- of the top's 1,210 hold cells in release_002, 576 are one a bit on `dma_wd_in` into stage 1 (121 in release_003, where stage 1 came 50 ps ahead of the top's middle at the tree and hold fails) (now clocked at its reference, which still leaves about 40 ps of derate, uncertainty and library hold to cover) and 386 on shift paths between response-FIFO flops, whose gated and ungated leaves lie 37 ps apart on average (`make hold-classes`);
+- the bank's setup slack fell from +15.1 to +5.5 ps in release_002 (an SRAM read of `u_pool/g_ram[1]` into a pool-queue clock gate) and is +7.2 ps in release_003 after 29 threshold-voltage swaps; the global-route SRAM balance can overshoot by a whole step on an SRAM stepped for the first time (`u_pool/g_ram[3]`, 26.2 ps after the flops' mean in release_003, inside the 20 ps offset budget at sign-off);
 - the top's tree step now takes 33 minutes, most of it in trials of its delay steps;
 - the bank's SRAM clock pins land up to 15 ps after its latest flop, which costs the hop loop about 42 ps (39.0 ps of slack left at SS, `make hop-loop`); the delay steps at the SRAM pins are about 40 ps;
 - four mutants survive. Two change only which free index the allocator hands out, one flips a spare tag bit, and one adds pool reads that no output uses. The specification leaves all four unobservable at the ports;
