@@ -12,7 +12,7 @@ Results
 
 * Bank: SIGNOFF PASS in the record run (28 checks passed; record not compared in a record run): setup +7.2 ps at SS, hold +4.5 ps at FF, IR drop 0.52%, 22,816 cells, SLVT 29.8%, 813 hold cells (1.77%). The global-route SRAM balance, now judging every SRAM each round, stepped ``u_tag/g_way[2]`` (244.0 ps in release_002, 278.8 ps here on global-route parasitics), and ``u_pool/g_ram[3]``, which the incremental route had moved early, took one step of 44.5 ps and landed 26.2 ps after the flops' mean (``bank_sram_clock.txt``). The bank's clock report passes: every sink 230.2 to 271.9 ps nominal (budget 222 to 285), SRAM pins 242.5 to 271.9 ps against flops 230.2 to 263.0 ps (offset limit 20 ps).
 * Top: SIGNOFF FAIL in the record run (26 passed; slack and electrical failed). Hold misses at SS by 11.5 ps on 135 endpoints (301 ps in all), at TT on one endpoint by 6.5 ps and at FF on two by 6.5 ps, the worst ``scan_in[30]`` to ``gen_fifo[2].u_fifo/gen_entry[2].entry[16]``'s scan input; 15 pins exceed the 0.32 ns slew limit at SS (worst 0.334 ns at ``gen_fifo[3].u_fifo/_2196_/A1``), 12 at FF. Setup +37.9 ps at SS. DRC, LVS, routing, IR, clocks, gate-level bench, mutants, equivalence and crossings pass.
-* Own checks on this build (sign-off's outputs read from ``build/signoff-record``): clock report PASS, design figures PASS, four-state PASS. The clock budgets that failed in release_002 are met: top flops 469.4 to 506.3 ps nominal (budget 452 to 520), port registers 440.8 to 447.2 ps (budget 440 to 480, 0.8 ps inside), partition pins 229.6 to 239.7 ps, bank sinks as above; flat 462.9 to 533.6 ps late derated at SS (limit 595 ps), window 70.7 ps (limit 100 ps).
+* Own checks on this build (sign-off's outputs read from ``build/signoff-record``): clock report PASS, design figures PASS, four-state PASS, flat timing FAIL (below). The clock budgets that failed in release_002 are met: top flops 469.4 to 506.3 ps nominal (budget 452 to 520), port registers 440.8 to 447.2 ps (budget 440 to 480, 0.8 ps inside), partition pins 229.6 to 239.7 ps, bank sinks as above; flat 462.9 to 533.6 ps late derated at SS (limit 595 ps), window 70.7 ps (limit 100 ps).
 * Scan shift of the bank and of the whole block passed on the final netlists.
 
 Where the top's hold went
@@ -58,7 +58,12 @@ What was not done
 
 * The top was not rebuilt with a fix, so release 1.1 is not signed off. What the next attempt needs: find which of the global-route stage's closing steps loses 16 ps of hold (a hold report after each of them), repair hold again after the last one, and give the top's inputs a hold margin that covers the move from global-route to extracted parasitics (15 ps at SS on these paths here, 1.5 ps in release_002); find the cause of the slew misses.
 * ``runs/signoff.csv`` keeps release_002's figures: a record of a failing top is not one to release against.
-* ``make port-budgets``, flat timing and the hold classes' full run ran on this build after the record runs; their results are in the commit that carries this record where they finished in time, and listed as not run otherwise.
+* The release checks were not run: no ``signoff run --release``, no ``make signoff``, no views check of these views.
+
+Flat timing and port budgets
+----------------------------
+
+Both ran on this build after the record runs, with sign-off's outputs read from ``build/signoff-record``. Flat timing FAILS: hold at SS -17.9 ps on 405 endpoints and at FF -5.8 ps on two (the top's misses above), and setup at SS -2.7 ps on one endpoint, ``scan_in[15]`` into ``u_bank2/u_input/in_data[64]``'s scan input. ``make port-budgets`` finds every group of every bank met by both sides in both modes (``port_budgets.tsv``), but thinly: ``scan_in`` setup at u_bank2 in mode ``func`` keeps 14.7 ps inside and 0.8 ps outside (12.9 ps in release_002), and the response's hold at u_bank1 1.6 ps outside (20.0 ps). Both follow from the top's flops, and with them the inputs' reference register, landing about 14 ps later against the bank pins than in release_002: the tree aims the top's middle at the banks' middle, which ``u_pool/g_ram[3]``'s late SRAM pin raised from 249.5 to 263.6 ps, and the ECO's trim aims there too. Flat setup on that path is 2.7 ps short although both sides meet their budget: the budgets are judged on each level's own views, and flat timing reads both netlists with their parasitics.
 
 .. list-table:: Release 1.0, release_002 and this run
    :header-rows: 1

@@ -71,8 +71,8 @@ Release 1.1's targets against runs release_002 (commit 8ddab7e) and release_003 
 | Top port skew (sign-off) | 25.8 ps SS, 28.3 ps FF | within 55.6 ps | 36.9 ps | 45.7 ps |
 | Densest 10 um square of the spine after placement | 98.0% | at most 80% | 73.7% (the foot 45.7%) | 74.5% |
 | Top detailed route, first-pass violations and time | 16,679, 86.8 min | at most half | 8,043, 38.0 min | 8,368, 38.4 min |
-| Bank port budgets, each group and bank | four overruns | met by both sides | met by both sides in both modes; thinnest `scan_in` setup, 11.9 ps inside and 12.9 ps outside (`make port-budgets`) | not run on this build |
-| SIGNOFF PASS --release on both levels, every own check | pass | pass | SIGNOFF PASS --release on both levels (after a record run); the clock report fails two own budgets | bank SIGNOFF PASS (record run); top SIGNOFF FAIL (hold, slew); clock report, design figures, four-state pass |
+| Bank port budgets, each group and bank | four overruns | met by both sides | met by both sides in both modes; thinnest `scan_in` setup, 11.9 ps inside and 12.9 ps outside (`make port-budgets`) | met by both sides, thinly: `scan_in` setup 0.8 ps outside at u_bank2, flat -2.7 ps |
+| SIGNOFF PASS --release on both levels, every own check | pass | pass | SIGNOFF PASS --release on both levels (after a record run); the clock report fails two own budgets | bank SIGNOFF PASS (record run); top SIGNOFF FAIL (hold, slew); flat timing fails (hold, and setup -2.7 ps on `scan_in[15]`); clock report, design figures, four-state pass |
 
 ## Status
 
