@@ -46,7 +46,7 @@ Where the top's hold went
 
 The global-route stage's hold repair reached +8.0 ps (its margin) on 157 endpoints with 87 cells, and the same stage's closing steps then left 310 endpoints failing: release_002's same steps had gone from +0.6 / -1.4 to +12.9 / +5.5 ps. The failing endpoints are the inputs timed from the reference register (``dma_wd_in`` into pass-through stage 1, ``scan_in`` into the response FIFOs' scan inputs) and scan paths between FIFO flops.
 
-The cause found after the run: the tree's repair and the global-route stage read the SDC before they estimate the wires, and the SDC's ``at_mean_arrival`` takes as the inputs' reference the register nearest the mean clock arrival at the moment it is read. Those stages therefore picked their reference on arrivals without wires and repaired the inputs' hold against it. A fresh session of the tree's repaired database (``4_2_cts_repair.odb``), with the SDC read after the placement estimate as sign-off reads it after extraction, takes another reference and reads hold 11.8 ps short at SS (``u_passthrough/stage[15]``) and 4.5 ps short at FF; the global-route database read the same way is 11.4 ps short at SS. The global-route stage's own read at its end explains the drop from +8.0 to -8.2 ps. The stages now read the SDC after the estimate (the commit after this record). The tree's repair stage alone was run again with that change on this build's ``4_1_scan_order.odb``, in a scratch folder: it found 1,380 endpoints short of hold where this run's had found far fewer, and left 1,123 hold cells (3.2% of the cell area) against 591, about as many as release_002's 1,158. The later stages were not run with the change. Two further differences from release_002:
+The cause found after the run: the tree's repair and the global-route stage read the SDC before they estimate the wires, and the SDC's ``at_mean_arrival`` takes as the inputs' reference the register nearest the mean clock arrival at the moment it is read. Those stages therefore picked their reference on arrivals without wires and repaired the inputs' hold against it. A fresh session of the tree's repaired database (``4_2_cts_repair.odb``), with the SDC read after the placement estimate as sign-off reads it after extraction, takes another reference and reads hold 11.8 ps short at SS (``u_passthrough/stage[15]``) and 4.5 ps short at FF; the global-route database read the same way is 11.4 ps short at SS. The global-route stage's own read at its end explains the drop from +8.0 to -8.2 ps. The stages now read the SDC after the estimate (the commit after this record). The tree's repair stage alone was run again with that change on this build's ``4_1_scan_order.odb``, in a scratch folder: it found 1,380 endpoints short of hold where this run's had found far fewer, and left 1,123 hold cells (3.2% of the cell area) against 591, about as many as release_002's 1,158. A fresh session of that database, the SDC read after the placement estimate, reads hold +21.3 ps at SS and +6.9 ps at FF (the repair's margin is 8 ps). The later stages were not run with the change in this record (see the top trial in the run table). Two further differences from release_002:
 
 * read with wires, the reference is ``gen_fifo[2].u_fifo/gen_entry[0].entry[7]`` after the tree's repair and ``gen_fifo[2].u_fifo/gen_entry[4].entry[53]`` at global route, so it changes from stage to stage, and every input's hold moves with its early arrival;
 * the tree step left pass-through stage 1 50 ps ahead of the top flops' middle on placement estimates (477.0 against 527.0 ps; aimed at 35 ps, 4.5 ps off after trimming), so the tree's hold repair gave stage 1 no cells; the top has 678 hold cells (1.99%) against 1,210 in release_002, 121 of them on ``dma_wd_in`` against 576.
