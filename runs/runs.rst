@@ -176,3 +176,13 @@ One row a run that decided something. Slack in ps at SS unless marked, area in u
      - 0
      - bank 3,349, top 3,483
      - release_003
+   * - sdc_trial_001
+     - wfvbc, from the tree's repair on aa10e9b (SDC read after the wire estimate), release_003's bank
+     - GDS, views, scan shift; sign-off slack and clocks pass, electrical fails (66 pins over the slew limit)
+     - +72.1 (sign-off)
+     - 0
+     - +4.7 (sign-off)
+     - 0
+     - not run
+     - see record
+     - sdc_trial_001

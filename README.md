@@ -29,11 +29,11 @@ Release 1.1 is to take back the area that release 1.0's hold repair spent, at it
 - `make views-check` reads each level's LEF and Liberty against its netlist and runs in `make signoff` on both levels; `make signoff-record` writes the sign-off record in runs of its own;
 - the top's ECO stage trims its clock on the extracted wires (`flow/wfvbc/eco_clock.tcl`): threshold-voltage swaps of the register chain's and the port registers' delay steps bring the top flops' middle to the banks' middle and keep the port registers at or above their budget of 440 ps nominal, which the clock report now judges on its own (56790a1);
 - the ECO's setup repair skips `repair_timing`'s last-gasp phase, which had resized a buffer on the routed bank, and stops on any change of size (7b76f08);
-- the tree's repair and the global-route stage read the SDC only once the wires are estimated, since the SDC takes the register nearest the mean clock arrival as the inputs' reference when it is read (after release_003; not yet rebuilt).
+- the tree's repair and the global-route stage read the SDC only once the wires are estimated, since the SDC takes the register nearest the mean clock arrival as the inputs' reference when it is read (aa10e9b; tried on the top in sdc_trial_001, where hold passes sign-off and slew does not).
 
 Run release_002 built commit 8ddab7e from a clean clone (`runs/release_002.rst`). Both levels say SIGNOFF PASS on it, and it meets the hold-cell, foot and route targets of release 1.1, but it is no release: its own clock report failed two of the project's clock budgets, and `make signoff` did not end with every step passing. `runs/signoff.csv` holds release_002's figures.
 
-Run release_003 built commit 56790a1 from a clean clone, brought to 7b76f08 after the bank's ECO stopped on a resized buffer (`runs/release_003.rst`). The clock report passes on it (both budgets that release_002 missed are met), and the bank says SIGNOFF PASS, but the top fails sign-off: hold by 11.5 ps at SS on 135 endpoints and by 6.5 ps at FF on two, and 15 pins over the slew limit. The top's inputs were repaired against a reference register that the SDC had picked on arrivals without wires; the stages now read the SDC after the wires are estimated, which is not yet rebuilt.
+Run release_003 built commit 56790a1 from a clean clone, brought to 7b76f08 after the bank's ECO stopped on a resized buffer (`runs/release_003.rst`). The clock report passes on it (both budgets that release_002 missed are met), and the bank says SIGNOFF PASS, but the top fails sign-off: hold by 11.5 ps at SS on 135 endpoints and by 6.5 ps at FF on two, and 15 pins over the slew limit. The top's inputs were repaired against a reference register that the SDC had picked on arrivals without wires; the stages now read the SDC after the wires are estimated, and a top trial with that change (sdc_trial_001) passes sign-off's slack and clocks checks and fails its slew check on 66 pins.
 
 ## Targets and results
 
@@ -92,7 +92,7 @@ Closed:
 - the cause of top_004's leftover route shorts (a signal on M7 over u_bank0's edge with vias onto the bank's M6 blockage), removed by an M7 routing blockage over every bank: the top's detailed route now ends with no violation by itself (95.5 minutes).
 
 Open:
-- release 1.1 is not signed off. Run release_003 (commit 7b76f08, `runs/release_003.rst`) meets every clock budget of the project (top flops 469.4 to 506.3 ps, port registers 440.8 to 447.2 ps nominal; flat 462.9 to 533.6 ps, window 70.7 ps) and the bank says SIGNOFF PASS, but the top fails sign-off on hold (-11.5 ps at SS on 135 endpoints, -6.5 ps at FF on two; inputs timed from the reference register into pass-through stage 1 and the response FIFOs' scan inputs) and on slew (15 pins up to 0.334 ns against 0.32 ns, on nets of the response FIFOs such as the one that `gen_fifo[3].u_fifo/place4954`, a BUFx5 that placement added, drives; the ECO swapped no cell there, and the cause is not yet analysed). The global-route stage's hold repair reached its 8 ps margin and its closing steps left 310 endpoints failing; the stages read the SDC before estimating wires, so the SDC picked the inputs' reference register on arrivals without wires, and a fresh session of the tree's repaired database, with wires, reads 11.8 ps short of hold at SS. The read now comes after the estimate (not yet rebuilt). Still to do: rebuild the top from its tree's repair, check hold after each closing step of the global-route stage, find the slew misses' cause, then `make signoff-record` and a clean-clone `make signoff`;
+- release 1.1 is not signed off. Run release_003 (commit 7b76f08, `runs/release_003.rst`) meets every clock budget of the project (top flops 469.4 to 506.3 ps, port registers 440.8 to 447.2 ps nominal; flat 462.9 to 533.6 ps, window 70.7 ps) and the bank says SIGNOFF PASS, but the top fails sign-off on hold (-11.5 ps at SS on 135 endpoints, -6.5 ps at FF on two; inputs timed from the reference register into pass-through stage 1 and the response FIFOs' scan inputs) and on slew (15 pins up to 0.334 ns against 0.32 ns, on nets of the response FIFOs such as the one that `gen_fifo[3].u_fifo/place4954`, a BUFx5 that placement added, drives; the ECO swapped no cell there, and the cause is not yet analysed). The global-route stage's hold repair reached its 8 ps margin and its closing steps left 310 endpoints failing; the stages read the SDC before estimating wires, so the SDC picked the inputs' reference register on arrivals without wires, and a fresh session of the tree's repaired database, with wires, reads 11.8 ps short of hold at SS. The read now comes after the estimate (aa10e9b). In sdc_trial_001, the top rebuilt with it from its tree's repair on release_003's bank, sign-off's slack check passes (hold +4.7 ps, setup +72.1 ps at SS) and its clocks check passes, but 66 pins exceed the 0.32 ns slew limit (worst 0.370 ns), since the flow repairs slew to the library's limit on estimated wires with no margin (`runs/sdc_trial_001.rst`). Still to do: a slew margin in the global-route stage's repair and a slew check in the ECO, then a clean-clone build, `make signoff-record`, and a clean-clone `make signoff`;
 - of the top's 1,210 hold cells in release_002, 576 are one a bit on `dma_wd_in` into stage 1 (121 in release_003, where stage 1 came 50 ps ahead of the top's middle at the tree and hold fails) (now clocked at its reference, which still leaves about 40 ps of derate, uncertainty and library hold to cover) and 386 on shift paths between response-FIFO flops, whose gated and ungated leaves lie 37 ps apart on average (`make hold-classes`);
 - the bank's setup slack fell from +15.1 to +5.5 ps in release_002 (an SRAM read of `u_pool/g_ram[1]` into a pool-queue clock gate) and is +7.2 ps in release_003 after 29 threshold-voltage swaps; the global-route SRAM balance can overshoot by a whole step on an SRAM stepped for the first time (`u_pool/g_ram[3]`, 26.2 ps after the flops' mean in release_003, inside the 20 ps offset budget at sign-off);
 - the top's tree step now takes 33 minutes, most of it in trials of its delay steps;
