@@ -62,10 +62,20 @@ export HOLD_DELAY_CELLS := 1
 export HOLD_MARGIN := 8
 export HOLD_SETUP_MARGIN := 60
 export GRT_SETUP_MARGIN := 15
+# Slews on extracted wires read well above the estimates on nets with many
+# loads. In sdc_trial_001, 66 pins were over 0.32 ns: 64 on one BUFx10 that
+# drove 109 loads (159 ps at its far loads on placement estimates, none over
+# at global route, 370 ps extracted), and 2 on a FIFO select of 27 loads,
+# 2.7 ps over. The global-route stage therefore repairs slew with a 20%
+# margin and fan-out to 32 at most; that trial had 18 signal nets with more
+# than 32 loads.
+export GRT_SLEW_MARGIN := 20
+export GRT_MAX_FANOUT := 32
 HOLD_SETTINGS := HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT) HOLD_DELAY_CELLS=$(HOLD_DELAY_CELLS) HOLD_MARGIN=$(HOLD_MARGIN) \
   HOLD_SETUP_MARGIN=$(HOLD_SETUP_MARGIN)
 STAGE_SETTINGS_cts_repair := $(HOLD_SETTINGS)
-STAGE_SETTINGS_global_route := $(HOLD_SETTINGS) GRT_SETUP_MARGIN=$(GRT_SETUP_MARGIN)
+STAGE_SETTINGS_global_route := $(HOLD_SETTINGS) GRT_SETUP_MARGIN=$(GRT_SETUP_MARGIN) GRT_SLEW_MARGIN=$(GRT_SLEW_MARGIN) \
+  GRT_MAX_FANOUT=$(GRT_MAX_FANOUT)
 
 # CLOCK TREE INPUT
 # The top's tree lands the banks' flops with its own, so it reads the routed

@@ -230,6 +230,9 @@ set out [open $timing a]
 puts $out "after $setup_swaps setup and $hold_swaps hold threshold voltage swaps"
 close $out
 report_corner_slacks $timing {ss ff}
+# Slew and capacitance on the extracted wires, for the record: swaps of one
+# size mend neither, and sign-off's electrical check judges them.
+report_check_types -max_slew -max_capacitance -violators >> $timing
 puts "eco: $setup_swaps setup and $hold_swaps hold swaps, [expr {[clean] ? "timing met" : "timing still missed"}]"
 
 # OUTPUT

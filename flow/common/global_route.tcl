@@ -16,6 +16,20 @@ set hold_buffer_percent [expr {[info exists ::env(HOLD_BUFFER_PERCENT)] ? $::env
 # extracted wires than here (top_003), so a level may ask for more (0 by
 # default).
 set setup_margin [expr {[info exists ::env(GRT_SETUP_MARGIN)] ? $::env(GRT_SETUP_MARGIN) : 0}]
+# Design rules for repair_design here, the last repair before detailed
+# routing. Slews on extracted wires read higher than on global-route
+# estimates, most on nets with many loads: in sdc_trial_001's top a BUFx10
+# drove 109 loads over a 26 um span with 159 ps at its far loads on
+# placement estimates, no miss at this stage, and 370 ps on extracted wires
+# (limit 320), from the routed tree's resistance. A level may ask for a slew
+# margin in percent (GRT_SLEW_MARGIN) and a fan-out limit (GRT_MAX_FANOUT)
+# that holds only in this flow, not in sign-off's checks. Without them the
+# stage repairs to the library's limits.
+set design_args {}
+if {[info exists ::env(GRT_SLEW_MARGIN)] && $::env(GRT_SLEW_MARGIN) > 0} {
+  lappend design_args -slew_margin $::env(GRT_SLEW_MARGIN)
+}
+set max_fanout [expr {[info exists ::env(GRT_MAX_FANOUT)] ? $::env(GRT_MAX_FANOUT) : 0}]
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */SDFH*]
 
@@ -161,7 +175,15 @@ close $out
 # Cells that repair adds or moves are routed again incrementally. The scan
 # enable is free during hold repair, as after the tree.
 global_route -start_incremental
-repair_design
+if {$max_fanout > 0} {
+  set_max_fanout $max_fanout [current_design]
+}
+repair_design {*}$design_args
+if {$max_fanout > 0} {
+  # The limit is lifted again, so that the reports below don't list the
+  # clock tree's leaves, which repair_design leaves alone.
+  set_max_fanout 1000000 [current_design]
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 # The HB delay cells fall under the platform's *xp* bar, but they give a
