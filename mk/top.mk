@@ -71,11 +71,17 @@ export GRT_SETUP_MARGIN := 15
 # than 32 loads.
 export GRT_SLEW_MARGIN := 20
 export GRT_MAX_FANOUT := 32
+# The bank's timing model is computed at an ideal edge on its inputs, and
+# the top's long wires reach them with slower ones, so that flat timing
+# read scan_in[15] into u_bank2 41 ps worse than the top did (release_003:
+# flat -2.7 ps). The global-route stage repairs setup into the banks with
+# 50 ps more uncertainty at their clock pins (flow/common/global_route.tcl).
+export GRT_PARTITION_SETUP_MARGIN := 50
 HOLD_SETTINGS := HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT) HOLD_DELAY_CELLS=$(HOLD_DELAY_CELLS) HOLD_MARGIN=$(HOLD_MARGIN) \
   HOLD_SETUP_MARGIN=$(HOLD_SETUP_MARGIN)
 STAGE_SETTINGS_cts_repair := $(HOLD_SETTINGS)
 STAGE_SETTINGS_global_route := $(HOLD_SETTINGS) GRT_SETUP_MARGIN=$(GRT_SETUP_MARGIN) GRT_SLEW_MARGIN=$(GRT_SLEW_MARGIN) \
-  GRT_MAX_FANOUT=$(GRT_MAX_FANOUT)
+  GRT_MAX_FANOUT=$(GRT_MAX_FANOUT) GRT_PARTITION_SETUP_MARGIN=$(GRT_PARTITION_SETUP_MARGIN)
 
 # CLOCK TREE INPUT
 # The top's tree lands the banks' flops with its own, so it reads the routed
