@@ -66,22 +66,18 @@ export GRT_SETUP_MARGIN := 15
 # loads. In sdc_trial_001, 66 pins were over 0.32 ns: 64 on one BUFx10 that
 # drove 109 loads (159 ps at its far loads on placement estimates, none over
 # at global route, 370 ps extracted), and 2 on a FIFO select of 27 loads,
-# 2.7 ps over. The global-route stage therefore repairs slew with a 20%
-# margin and fan-out to 32 at most; that trial had 18 signal nets with more
-# than 32 loads.
+# 2.7 ps over. The global-route stage repairs slew with a 20% margin. Its
+# fan-out limit (GRT_MAX_FANOUT) split 18 nets in slew_trial_001 with BUFx2
+# buffers that it sized before their wires were routed (132 pins over, up
+# to 448 ps), so the top now limits fan-out at placement
+# (flow/wfvbc/place_buffers.tcl) and not here.
 export GRT_SLEW_MARGIN := 20
-export GRT_MAX_FANOUT := 32
-# The bank's timing model is computed at an ideal edge on its inputs, and
-# the top's long wires reach them with slower ones, so that flat timing
-# read scan_in[15] into u_bank2 41 ps worse than the top did (release_003:
-# flat -2.7 ps). The global-route stage repairs setup into the banks with
-# 50 ps more uncertainty at their clock pins (flow/common/global_route.tcl).
-export GRT_PARTITION_SETUP_MARGIN := 50
+export GRT_MAX_FANOUT := 0
 HOLD_SETTINGS := HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT) HOLD_DELAY_CELLS=$(HOLD_DELAY_CELLS) HOLD_MARGIN=$(HOLD_MARGIN) \
   HOLD_SETUP_MARGIN=$(HOLD_SETUP_MARGIN)
 STAGE_SETTINGS_cts_repair := $(HOLD_SETTINGS)
 STAGE_SETTINGS_global_route := $(HOLD_SETTINGS) GRT_SETUP_MARGIN=$(GRT_SETUP_MARGIN) GRT_SLEW_MARGIN=$(GRT_SLEW_MARGIN) \
-  GRT_MAX_FANOUT=$(GRT_MAX_FANOUT) GRT_PARTITION_SETUP_MARGIN=$(GRT_PARTITION_SETUP_MARGIN)
+  GRT_MAX_FANOUT=$(GRT_MAX_FANOUT)
 
 # CLOCK TREE INPUT
 # The top's tree lands the banks' flops with its own, so it reads the routed

@@ -30,15 +30,6 @@ if {[info exists ::env(GRT_SLEW_MARGIN)] && $::env(GRT_SLEW_MARGIN) > 0} {
   lappend design_args -slew_margin $::env(GRT_SLEW_MARGIN)
 }
 set max_fanout [expr {[info exists ::env(GRT_MAX_FANOUT)] ? $::env(GRT_MAX_FANOUT) : 0}]
-# Setup margin, in ps, at the clock pins of hardened partitions, on top of
-# the SDC's uncertainty, for this stage's repairs only. A partition's timing
-# model has scalar arcs, computed at an ideal edge on its inputs, and the
-# level above drives them over long wires with slower edges: in
-# release_003 the top's wires reached u_bank2's scan_in[3] with 110 ps at
-# SS, which slowed the bank's first buffer from 25 to 52 ps, and flat timing
-# read that path 41 ps worse than the top's own view of it (flat -2.7 ps,
-# top +37.9 ps). 0 by default.
-set partition_margin [expr {[info exists ::env(GRT_PARTITION_SETUP_MARGIN)] ? $::env(GRT_PARTITION_SETUP_MARGIN) : 0}]
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */SDFH*]
 
@@ -193,29 +184,6 @@ if {$max_fanout > 0} {
   # clock tree's leaves, which repair_design leaves alone.
   set_max_fanout 1000000 [current_design]
 }
-set partition_clocks {}
-if {$partition_margin > 0} {
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && ![is_sram $inst]} {
-      lappend partition_clocks [get_pins [$inst getName]/clk]
-    }
-  }
-  if {![llength $partition_clocks]} {
-    error "GRT_PARTITION_SETUP_MARGIN is set, but the level has no hardened partition"
-  }
-  # The SDC's setup uncertainty plus the margin, at each partition's clock
-  # pin, so that it applies to the checks at the partition's inputs only.
-  # STA gives no property for the clock's uncertainty, so the SDC's one
-  # setup uncertainty is read from its text.
-  set sdc [open $::env(SDC_FILE)]
-  set found [regexp -all -inline -line {^\s*set_clock_uncertainty\s+-setup\s+([0-9.]+)\s} [read $sdc]]
-  close $sdc
-  if {[llength $found] != 2} {
-    error "the SDC must set one setup uncertainty for GRT_PARTITION_SETUP_MARGIN, found: $found"
-  }
-  set sdc_uncertainty [lindex $found 1]
-  set_clock_uncertainty -setup [expr {$sdc_uncertainty + $partition_margin}] $partition_clocks
-}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 # The HB delay cells fall under the platform's *xp* bar, but they give a
@@ -229,9 +197,6 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
   -max_buffer_percent $hold_buffer_percent
 if {$delay_cells} {
   set_dont_use [get_lib_cells */HB*]
-}
-if {[llength $partition_clocks]} {
-  unset_clock_uncertainty -setup $partition_clocks
 }
 read_sdc $::env(SDC_FILE)
 detailed_placement

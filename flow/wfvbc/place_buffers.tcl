@@ -60,3 +60,15 @@ estimate_parasitics -placement
 # scan_in[17] to the upper bank (267 ps of wire), which flat timing found
 # 33 ps short, since the views' timing did not see it.
 set repair_margins {-slew_margin 10 -cap_margin 10 -max_wire_length 120}
+
+# FAN-OUT
+# Nets with many loads read far slower on extracted wires than on any
+# estimate: in sdc_trial_001 a BUFx10 drove 109 loads in the skid buffer,
+# 159 ps at its far loads on placement estimates and 370 ps extracted,
+# against the 320 ps limit. Split at global route instead (slew_trial_001),
+# the nets got BUFx2 fan-out buffers of 32 loads, which repair sized on
+# estimates that did not yet hold their new wires: 132 pins over, up to
+# 448 ps. Repair here splits every signal net to 32 loads at most, so that
+# the tree's repair and global route size the new buffers on their wires.
+# The limit holds only in this flow, not in sign-off's checks.
+set_max_fanout 32 [current_design]
