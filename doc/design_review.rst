@@ -106,7 +106,7 @@ The plan was reviewed by working concrete request sequences, floorplan figures a
 Clock and scan plan, release 1.1
 --------------------------------
 
-The clock and scan plan of release 1.1 (specification, sections Clocking and Resets and scan) was read on its own against the statement of work, working the hold of a port register at FF, the bank pins' arrival, the 595 ps limit and the 100 ps window, the port-skew bar and chain steps across a clock gate through it. The first draft moved the port registers 40 ps ahead of the reference at FF. Rows C1 to C17 give what that read found and what the plan now says. Rows C18 and C19 were found later, by the project's clock report on run release_002.
+The clock and scan plan of release 1.1 (specification, sections Clocking and Resets and scan) was read on its own against the statement of work, working the hold of a port register at FF, the bank pins' arrival, the 595 ps limit and the 100 ps window, the port-skew bar and chain steps across a clock gate through it. The first draft moved the port registers 40 ps ahead of the reference at FF. Rows C1 to C17 give what that read found and what the plan now says. Rows C18 and C19 were found later, by the project's clock report on run release_002, and row C20 by flat timing on run release_003.
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +212,8 @@ The clock and scan plan of release 1.1 (specification, sections Clocking and Res
      - major
      - The ECO stage trims both chains on the extracted wires by threshold-voltage swaps of their delay steps (specification, section Clock plan by sink group), and the clock report judges the port registers against their own budget.
      - ``make clock-report``, release_003
+   * - C20
+     - Found by flat timing on release_003, not by the read: the bank's Liberty views have scalar arcs, computed at an ideal edge on the bank's inputs, and the top's wire reached ``u_bank2``'s ``scan_in[3]`` with a 110 ps edge at SS, which slowed the bank's first buffer from 25 to 52 ps. The top's own timing read the path from ``scan_in[15]`` 41 ps better than flat timing did (+37.9 ps against -2.7 ps), while both sides met the bank's budget for the port.
+     - minor
+     - None in the views. Flat timing, which reads both netlists and their parasitics, is the check that covers it, and a top that reads the SDC after its wires are estimated keeps that path at +19.5 ps flat (slew_trial_001). A global-route margin at the banks' clock pins was tried and repaired no path (slew_trial_001). The integration notes name the ideal input edge as a weakness of the views.
+     - ``make flat-timing``, slew_trial_001, release_004

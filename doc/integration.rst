@@ -181,6 +181,7 @@ Known weaknesses
 ----------------
 
 * The SRAMs have only a typical Liberty view, derated by 10% at SS. Every SRAM path and the power are estimates.
+* The Liberty views' arcs are scalar values, computed at an ideal edge on each input. A level above that drives a bank input with a slow edge sees that input's setup arc as too kind: in release_003 a 110 ps edge at SS on ``u_bank2``'s ``scan_in[3]`` made the path 41 ps worse in flat timing than in the top's own timing (design review, row C20). Time the boundary flat, as ``make flat-timing`` does, or keep the edges at the bank's inputs sharp.
 * The foot of the spine is nearly full, so the top's detailed route takes 87 to 95 minutes. A route repair stage stays in the flow for violations that the router leaves; it was not needed in closure_001 or release_001. Filling the foot evenly cleared the crowding but took the top's hold cells to 10.0% of its area (foot_trial_001).
 * Inside the bank's port budgets the top's segment overruns in four places, each covered by the bank's own margin: the scan ports (which carry the chip's scan budget straight to the bank), ``init_done`` and ``free_count`` of ``u_bank2`` by 35.0 ps at setup, and the response of ``u_bank1`` by 5.3 ps at hold (specification, section Partition budgets as delivered). A bank rebuilt later must keep those margins.
 * Hold is met by 0.5 ps at FF in the top (a scan path between response FIFO flops) and by 4.2 ps in the bank alone (6.3 ps flat).

@@ -186,3 +186,13 @@ One row a run that decided something. Slack in ps at SS unless marked, area in u
      - not run
      - see record
      - sdc_trial_001
+   * - slew_trial_001
+     - wfvbc, from global route on 87d5de4 (slew margin and fan-out limit at global route), sdc_trial_001's tree, release_003's bank, 6 threads
+     - GDS; sign-off slack and clocks pass, electrical fails (132 pins over the slew limit); flat timing in mode func passes
+     - +48.5 (sign-off)
+     - 0
+     - +3.5 (sign-off)
+     - 0
+     - not run
+     - 3,539 after global route
+     - slew_trial_001
