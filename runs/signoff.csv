@@ -4,33 +4,33 @@ wfvbc,bench_cycles,72899
 wfvbc,bench_head_latency_cycles,9
 wfvbc,bench_window_end_ns,5556
 wfvbc,bench_window_start_ns,1112
-wfvbc,cell_area_um2,3533.42
+wfvbc,cell_area_um2,3619.16
 wfvbc,core_area_um2,74293.1
 wfvbc,die_area_um2,75475.6
 wfvbc,excepted_endpoints,476
 wfvbc,exceptions,26
-wfvbc,hold_slack_ns,0.003696
+wfvbc,hold_slack_ns,0.003712
 wfvbc,max_delays_ns,11.111
 wfvbc,period_ns,1.111
-wfvbc,power_mw,154.358
-wfvbc,setup_slack_ns,0.085551
+wfvbc,power_mw,154.391
+wfvbc,setup_slack_ns,0.075739
 wfvbc,synth_cells,11671
 wfvbc,timed_endpoints,23470
-wfvbc,wire_length_um,368381
+wfvbc,wire_length_um,373602
 wfvbc_bank,bench_accepts_per_kcycle,1000
 wfvbc_bank,bench_cycles,72899
 wfvbc_bank,bench_head_latency_cycles,9
 wfvbc_bank,bench_window_end_ns,5556
 wfvbc_bank,bench_window_start_ns,1112
-wfvbc_bank,cell_area_um2,3348.81
+wfvbc_bank,cell_area_um2,3348.36
 wfvbc_bank,core_area_um2,13360.7
 wfvbc_bank,die_area_um2,13925.1
 wfvbc_bank,excepted_endpoints,0
 wfvbc_bank,exceptions,2
-wfvbc_bank,hold_slack_ns,0.004753
+wfvbc_bank,hold_slack_ns,0.005313
 wfvbc_bank,period_ns,1.111
-wfvbc_bank,power_mw,35.9182
-wfvbc_bank,setup_slack_ns,0.005526
+wfvbc_bank,power_mw,35.9241
+wfvbc_bank,setup_slack_ns,0.002437
 wfvbc_bank,synth_cells,21664
 wfvbc_bank,timed_endpoints,17970
-wfvbc_bank,wire_length_um,191637
+wfvbc_bank,wire_length_um,191707
