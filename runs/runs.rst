@@ -196,3 +196,13 @@ One row a run that decided something. Slack in ps at SS unless marked, area in u
      - not run
      - 3,539 after global route
      - slew_trial_001
+   * - release_004
+     - both, clean clone into an empty folder: the bank and the top's first stages on 87d5de4, the top from placement on fce25fd, record runs, then ``make signoff`` on 13c01cc
+     - release 1.1: ``MAKE SIGNOFF: every step passed``; SIGNOFF PASS --release on both levels; every own check and the views check pass
+     - bank +2.4, top +75.7 (sign-off)
+     - 0
+     - bank +5.3 (FF), top +3.7 (FF)
+     - 0
+     - 0
+     - bank 3,348, top 3,619
+     - release_004
