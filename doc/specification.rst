@@ -401,141 +401,23 @@ Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output carries 4 fF. 
 Partition budgets as delivered
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each level was signed off against its own budgets: the bank against the port budgets above in its SDC, the top on the bank's timing views. The tables set every budget of a bank beside what each level delivered in the release run (release_001, commit 22a15b0). The sign-off figures come from that run; the port and clock figures by bank and group come from ``make port-budgets`` and ``make clock-report`` on its build. All are in ps unless marked.
+Each level was signed off against its own budgets: the bank against the port budgets above in its SDC, the top on the bank's timing views. The tables set every budget of a bank beside what each level delivered in release 1.1's run (release_004, commit 13c01cc). The sign-off figures come from that run; the port and clock figures by bank and group come from ``make port-budgets`` and ``make clock-report`` on its build. All are in ps unless marked.
 
-Port budgets, mode ``func``. *Inside* is the bank's own worst slack from or to the group on its SDC, the same for every bank. *Outside* is what the top leaves on its segment against the budget, from the flat netlist of both levels: for an input, the reference plus 550 ps less the data's arrival at the bank's edge; for an output, the latest time at which the bank may hand the data over for the top's capture to be met, less the time that the budget gives the bank. For hold, the same against a minimum of zero. *Flat* is the worst flat slack through the group's pins of any bank. The reference is the mean clock arrival at the bank's registers: 465.6 to 472.6 ps at SS and 273.2 to 291.9 ps at FF for the four banks.
+Port budgets. *Inside* is the bank's own worst slack from or to the group on its SDC, the same for every bank. *Outside* is what the top leaves on its segment against the budget, from the flat netlist of both levels: for an input, the reference plus the budget less the data's arrival at the bank's edge; for an output, the latest time at which the bank may hand the data over for the top's capture to be met, less the time that the budget gives the bank. For hold, the same against the budget's minimum. *Flat* is the worst flat slack through the group's pins of any bank. The reference is the mean clock arrival at the bank's registers: 465.5 to 470.2 ps at SS and 275.7 to 293.4 ps at FF for the four banks. The tables are generated from the run's ``budgets.tsv`` by ``scripts/budget_tables.py``.
 
-.. list-table:: Setup at SS
-   :header-rows: 1
-   :widths: 16 12 12 12 12 12 12 12
+.. include:: generated/partition_budgets.rst
 
-   * - Group
-     - Budget outside
-     - Inside
-     - Outside, u_bank0
-     - Outside, u_bank1
-     - Outside, u_bank2
-     - Outside, u_bank3
-     - Flat, worst
-   * - Request in
-     - 550
-     - 282.6
-     - 299.1
-     - 205.1
-     - 91.7
-     - 95.5
-     - 427.0
-   * - ``rst_n`` in
-     - 550
-     - 337.7
-     - 378.9
-     - 311.6
-     - 217.5
-     - 220.8
-     - 535.9
-   * - ``scan_in``
-     - 550
-     - 346.8
-     - -145.9
-     - -119.6
-     - -309.3
-     - -249.1
-     - 32.6
-   * - Response out
-     - 500
-     - 403.5
-     - 132.8
-     - 146.8
-     - 69.5
-     - 59.7
-     - 486.7
-   * - ``init_done``, ``free_count`` out
-     - 500
-     - 255.8
-     - 130.0
-     - 157.7
-     - -35.0
-     - 18.1
-     - 267.5
-   * - ``scan_out``
-     - 500
-     - 333.8
-     - -33.0
-     - -10.4
-     - -248.6
-     - -175.0
-     - 91.5
+Every group of every bank is met by both sides in both modes, and every flat slack is positive. The thinnest figures:
 
-.. list-table:: Hold at FF
-   :header-rows: 1
-   :widths: 16 12 12 12 12 12 12 12
-
-   * - Group
-     - Budget outside
-     - Inside
-     - Outside, u_bank0
-     - Outside, u_bank1
-     - Outside, u_bank2
-     - Outside, u_bank3
-     - Flat, worst
-   * - Request in
-     - 0
-     - 12.7
-     - 51.9
-     - 85.7
-     - 117.0
-     - 124.3
-     - 81.8
-   * - ``rst_n`` in
-     - 0
-     - 22.0
-     - 68.7
-     - 105.1
-     - 151.2
-     - 148.7
-     - 101.7
-   * - ``scan_in``
-     - 0
-     - 5.0
-     - 55.3
-     - 42.2
-     - 130.0
-     - 86.8
-     - 64.9
-   * - Response out
-     - 0
-     - 30.4
-     - 4.4
-     - -5.3
-     - 43.4
-     - 57.9
-     - 14.1
-   * - ``init_done``, ``free_count`` out
-     - 0
-     - 54.4
-     - 44.3
-     - 16.0
-     - 133.8
-     - 114.1
-     - 55.8
-   * - ``scan_out``
-     - 0
-     - 45.1
-     - 44.9
-     - 28.5
-     - 144.9
-     - 125.7
-     - 57.7
-
-Every flat slack is positive, but the top's segment overruns its budget in four places, each covered by the bank's margin inside. No budget was moved: the bank is signed off against the split above, and a bank rebuilt later must keep the margins that these overruns use.
-
-* ``scan_in`` and ``scan_out``, setup. The top joins each bank's scan ports to its own scan ports, which carry the chip's budget of 500 ps, so the outside segment holds that budget and the spine's wire, up to 309 ps over. Inside, the bank uses about 184 ps of its 531 ps from ``scan_in`` and about 247 ps of its 581 ps to ``scan_out``, and the flat slack stays at 32.6 ps or more. In mode ``func`` these paths carry no data, since ``scan_en`` is held low; in mode ``shift`` the cycle is 10 ns.
-* ``init_done`` and ``free_count`` of u_bank2, setup, 35.0 ps over. The worst path runs from u_bank2's ``init_done`` to the register ring's answer register (``u_bridge_main/answer_data[2]``) in the foot band of the spine, beside the lower banks. The bank leaves 255.8 ps inside.
-* Response of u_bank1, hold, 5.3 ps short: the top's path from the bank's pin to the response FIFO is shorter than the budget's zero allows. The bank holds its outputs 30.4 ps beyond its own minimum.
+* ``scan_in`` of u_bank2, setup in mode ``func``: 28.0 ps inside and 20.7 ps outside, 37.3 ps flat. In release_003 the top's side kept only 0.8 ps and flat timing failed by 2.7 ps; the top's inputs are now repaired against a reference register that the SDC picks once the wires are estimated (section Clocking).
+* The response of u_bank0, hold: 9.7 ps outside against its minimum of -15 ps, 16.4 ps inside, 11.1 ps flat.
+* ``scan_in``, hold: 5.3 ps inside, the bank's own worst hold; 38.1 ps or more outside.
 
 The outside figures read the data's arrival at the cells on the bank's side of its edge, so the few ps of wire inside the bank between its edge and those cells count against the outside.
 
-.. list-table:: Clock, late at SS unless marked
+Release 1.0 (release_001) gave every output 500 ps and every input 550 ps, and the top's segment overran four of them, each covered by the bank's margin inside: ``scan_in`` and ``scan_out`` in mode ``func`` by up to 309 ps, ``init_done`` and ``free_count`` of u_bank2 by 35.0 ps at setup, and the response of u_bank1 by 5.3 ps at hold. The split above (section Partition port budgets) removed those overruns.
+
+.. list-table:: Clock, late at SS unless marked (release_004)
    :header-rows: 1
    :widths: 40 25 35
 
@@ -544,21 +426,24 @@ The outside figures read the data's arrival at the cells on the bank's side of i
      - Delivered
    * - Bank clock pin, from the ``clk`` port (nominal)
      - 228 to 250
-     - u_bank0 238.2, u_bank1 230.0, u_bank2 234.0, u_bank3 234.2; early nominal at FF 123.8 to 142.6
+     - 231.2 to 235.9
    * - Bank sinks, from the bank's clock pin (nominal)
      - 222 to 285
-     - 226.8 to 278.1 (flops 232.3 to 263.1, SRAM pins 226.8 to 278.1)
+     - 230.0 to 270.8 (flops 230.0 to 261.5, SRAM pins 241.9 to 270.8)
    * - Top's own flops (nominal)
      - 452 to 520
-     - 454.7 to 507.8
+     - 474.6 to 499.0
+   * - Top port registers, pass-through stage 1 (nominal)
+     - 440 to 480
+     - 451.5 to 457.2
    * - Every sink, flat, derated
      - at most 595, window at most 100
-     - 476.9 to 538.3, window 61.4; early derated at FF 236.1 to 291.0
+     - 474.1 to 528.3, window 54.2; late derated at FF 250.1 to 331.3
    * - ``ring_clk`` sinks, flat, derated
      - none set
-     - 64.9 to 66.6
+     - 66.3 to 67.4
 
-.. list-table:: Other budgets
+.. list-table:: Other budgets (release_004)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -568,30 +453,32 @@ The outside figures read the data's arrival at the cells on the bank's side of i
      - Top
    * - Static IR drop, own share (sign-off)
      - bank 1.0%, top 2.0%
-     - 0.49% (3.4 mV)
-     - 1.78% (12.5 mV), with each bank's 35.9 mW
+     - 0.52% (3.7 mV)
+     - 1.80% (12.6 mV), with each bank's 35.9 mW
    * - Hold cells, share of standard-cell area
      - under 10%
-     - 6.08% (2,921 cells)
-     - 8.85% (3,231 cells)
+     - 1.76% (807 cells)
+     - 3.43% (1,217 cells)
    * - SLVT share of standard cells
      - at most 32%
-     - 27.2%
-     - 19.0%; 25.8% of the whole block
+     - 29.8%
+     - 20.8%; 28.2% of the whole block
    * - Placed standard cells, without taps and fill
      - 25,000 and 13,000 planned; 23,000 and 16,000 corrected
-     - 24,903
-     - 20,343; 119,955 in the whole block
+     - 22,810
+     - 18,674; 109,914 in the whole block
    * - Standard-cell area, die
-     - 
-     - 3,500.8 um², die 102.33 x 136.08 um
-     - 3,724.1 um², die 268.272 x 281.34 um
+     - none set; outlines frozen
+     - 3,348.4 um², die 102.33 x 136.08 um
+     - 3,619.2 um², die 268.272 x 281.34 um
    * - Utilization at the floorplan
      - 53% (bank)
      - 53.0%
-     - 
+     - none set
 
-Two budgets were moved, each with its reason in its own section: the clock shares (section Clocking), set around what the bank's tree delivers, since the bank was not built to the plan's aims; and the planned cell counts (section Cell counts), corrected after the first synthesis. The port budgets, the IR shares, the hold-cell and SLVT limits and the outlines are as planned.
+Release 1.0's figures (release_001) were: bank clock pins 230.0 to 238.2 ps, bank sinks 226.8 to 278.1 ps, top flops 454.7 to 507.8 ps, flat 476.9 to 538.3 ps with a window of 61.4 ps; hold cells 6.08% (2,921) in the bank and 8.85% (3,231) in the top; SLVT 27.2% and 19.0%; 24,903 and 20,343 placed cells.
+
+Two budgets were moved, each with its reason in its own section: the clock shares (section Clocking), set around what the bank's tree delivers, since the bank was not built to the plan's aims; and the planned cell counts (section Cell counts), corrected after the first synthesis. Release 1.1 split four port budgets again (section Partition port budgets). The IR shares, the hold-cell and SLVT limits and the outlines are as planned.
 
 Clocking
 --------
@@ -609,35 +496,35 @@ Each level is given a budget for its own share, nominal at the slow corner, whic
    * - Share, late nominal at SS
      - Plan's aim (ps)
      - Budget (ps)
-     - Delivered (ps)
+     - Delivered, release 1.1 (ps)
    * - Top tree, ``clk`` port to the partition clock pins
      - 230 to 260
      - 228 to 250
-     - 230.0 to 238.2
+     - 231.2 to 235.9
    * - Bank tree, clock pin to every sink
      - 240 to 290
      - 222 to 285
-     - 226.8 to 278.1
+     - 230.0 to 270.8
    * - Bank SRAM clock pins beyond the flops' range
      - 5
      - 20
-     - 5.5 early, 15.0 late
+     - none early, 9.3 late
    * - Top's own flops
      - 470 to 555
      - 452 to 520
-     - 454.7 to 507.8
+     - 474.6 to 499.0
    * - Top port registers (pass-through stage 1), from release 1.1
-     - 
+     - none
      - 440 to 480
-     - 
+     - 451.5 to 457.2
 
-The delivered figures are those of the clean-clone runs closure_001 and release_001, which gave the same figures. closure_001's bank was the same as bank_004's byte for byte.
+The delivered figures are those of release 1.1's run, release_004 (``make clock-report``). Release 1.0's runs closure_001 and release_001 gave 230.0 to 238.2 ps at the partition pins, 226.8 to 278.1 ps in the bank with its SRAM pins 5.5 ps early to 15.0 ps late, and 454.7 to 507.8 ps at the top's flops.
 
 The budgets add as follows.
 
 * Earliest sink: 228 + 222 = 450 ps. Latest: 250 + 285 = 535 ps. The top's own flops lie inside that range. The window before derate is 85 ps.
 * With the 5% late derate the latest sink lands at 535 x 1.05 = 562 ps, 33 ps under the limit of 595 ps, and the window at 89 ps, 11 ps under the limit of 100 ps.
-* Measured flat in closure_001 and release_001, late derated at SS: 476.9 to 538.3 ps, a window of 61.4 ps, which leaves 57 ps and 39 ps.
+* Measured flat in release_004, late derated at SS: 474.1 to 528.3 ps, a window of 54.2 ps, which leaves 66.7 ps and 45.8 ps (release_001: 476.9 to 538.3 ps, a window of 61.4 ps).
 
 A plan that aimed at 480 to 580 ps nominal would land at 504 to 609 ps derated and miss the limit. The targets are therefore set on derated arrivals.
 
