@@ -57,6 +57,16 @@ Top, by stage
 
 The tree's repair put in 1,165 hold cells (3.3% of the standard-cell area) and global route 52 more. Placement split 25 nets to 32 loads at most; global route then found two slew misses, mended by three buffers (``top_grt_repair.txt``), and the extracted wires kept every pin under the slew limit. The ECO's clock trim took the top flops' middle from 496.7 to 511.3 ps late derated (target 508.3) with one swap, and the port registers came to 474.2 to 479.5 ps (floor 465.0) with none of their own (``top_eco_clock.txt``).
 
+Hold cells by class
+-------------------
+
+``make hold-classes`` on this build (``hold_classes.txt``), against release 1.0 (release_001):
+
+* Top, 1,217 cells (3.43% of the cell area; 3,231 and 8.85% in release 1.0): 576 on ``dma_wd_in`` into pass-through stage 1, one a bit (1,152), 409 on scan paths, 365 of them between response-FIFO flops (1,841 on scan, 1,681 between FIFO flops), 224 on the request port (225), 7 on bank outputs and 1 on the response port.
+* Bank, 807 cells (1.76%; 2,921 and 6.08%): 342 on scan paths (2,412), 283 on input ports (297), 180 at SRAM inputs (211) and 2 others.
+
+The scan class fell most, with the chains ordered against the tree (scan_trial_001). Stage 1 keeps one cell a bit: at FF its flops are clocked 3.3 ps before the reference on average (``hold_classes.txt``), and the path from each ``dma_wd_in`` port, which may change at the reference's edge, is too short for the derate, the 8 ps uncertainty and the flop's hold time without a delay cell.
+
 Route
 -----
 
