@@ -84,4 +84,4 @@ Not run or not checked
 
 * The build did not go from an empty folder to the end at one commit: the bank and the top's first stages ran on 87d5de4, the top from placement on fce25fd, and ``make signoff`` on 13c01cc, as above.
 * ``make port-budgets`` and ``make hold-classes`` ran after ``make signoff`` on the same build; they are reports, not checks.
-* The top's route was read by its counts by layer and kind; the positions of the first pass's violations were not recorded.
+* The top's route was read by its counts by layer and kind; the positions of the first pass's violations were not recorded. The congestion was read from the global router's report, by layer over the whole die; no map by area was drawn: dumping OpenROAD's routing heat map without its GUI, on this run's global-route database, stopped with GUI-0072 (no data), and the placement density by 10 um square (``spine_density.txt``) stands in for it.
