@@ -10,7 +10,7 @@ Pictures of earlier runs: `doc/images/wfvbc_bank_route.png` and `doc/images/wfvb
 
 ## Releases
 
-**Release 1.1 is commit 13c01cc (tag `v1.1`).** Run release_004 (`runs/release_004.rst`) built it in a clean clone into an empty build folder, ran `signoff run --record` on each level, and then `make signoff` at 13c01cc, which rebuilt nothing and ended with `MAKE SIGNOFF: every step passed`: SIGNOFF PASS under `signoff run --release` on the bank and on the top, the views check of both levels, and every own check (flat timing, clock report, design figures, four-state simulation). `runs/signoff.csv` holds release_004's figures. The build did not run from the empty folder to the end at one commit: the bank and the top's first stages ran on 87d5de4, the top from placement on on fce25fd, and `make signoff` on 13c01cc; the files that the bank's stages read are the same at all three, and every stage's stamp of input contents matched at 13c01cc. The commits after 13c01cc add only records and documents.
+**Release 1.1 is commit 13c01cc (tag `v1.1`).** Run release_004 (`runs/release_004.rst`) built it in a clean clone into an empty build folder, ran `signoff run --record` on each level, and then `make signoff` at 13c01cc, which rebuilt nothing and ended with `MAKE SIGNOFF: every step passed`: SIGNOFF PASS under `signoff run --release` on the bank and on the top, the views check of both levels, and every own check (flat timing, clock report, design figures, four-state simulation). `runs/signoff.csv` holds release_004's figures. The build did not run from the empty folder to the end at one commit: the bank and the top's first stages ran on 87d5de4, the top from its placement on, on fce25fd, and `make signoff` on 13c01cc; the files that the bank's stages read are the same at all three, and every stage's stamp of input contents matched at 13c01cc. The commits after 13c01cc add only records and documents.
 
 Release 1.0 is commit 22a15b0 (tag `v1.0`, run release_001, `runs/release_001.rst`) and stays signed off at its own figures.
 
