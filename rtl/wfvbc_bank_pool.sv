@@ -24,7 +24,7 @@ module wfvbc_bank_pool
 );
 
   typedef enum logic [2:0] {
-    PH_START,                              // first access made, walk in progress
+    PH_START,                              // first access made, read data or walk in progress
     PH_WRITE_NEW,
     PH_WRITE_TAIL,
     PH_WRITE_BACK,
@@ -124,6 +124,7 @@ module wfvbc_bank_pool
           end
           POOL_APPEND: begin
             current_done = hop_end & (exists | found);
+            overlap = 1'b1;
           end
           POOL_UPDATE, POOL_EVICT: begin
           end
@@ -159,13 +160,23 @@ module wfvbc_bank_pool
   assign next_writes = next_op.action == POOL_WRITE;
 
   // ACCESS WHEN NO HOP FOLLOWS
+  // A write that follows a read is made in the next cycle, from the read data. Only a cycle that the walker's
+  // turn or a full walker queue takes sends it through the saved entry and a phase of its own.
+  logic start_access;
+  logic tail_write_new;
+  logic write_back_read;
+  logic evict_write_read;
   logic resume_read;
   logic write_new;
   logic write_tail;
   logic write_back;
   logic evict_write;
 
-  assign resume_read = current_valid & pool_turn & (phase == PH_START) & resume;
+  assign start_access = current_valid & pool_turn & (phase == PH_START);
+  assign tail_write_new = start_access & current_append & hop_end & ~exists & ~found;
+  assign write_back_read = start_access & (current.action == POOL_UPDATE);
+  assign evict_write_read = start_access & (current.action == POOL_EVICT) & ~walker_full;
+  assign resume_read = start_access & resume;
   assign write_new = current_valid & pool_turn & (phase == PH_WRITE_NEW);
   assign write_tail = current_valid & pool_turn & (phase == PH_WRITE_TAIL);
   assign write_back = current_valid & pool_turn & (phase == PH_WRITE_BACK);
@@ -175,15 +186,16 @@ module wfvbc_bank_pool
   logic               fallback_write;
   logic               fallback_walker;
   logic [INDEX_W-1:0] fallback_index;
+  version_entry_t     fallback_wdata;
 
   always_comb begin
     fallback_access = 1'b1;
     fallback_write = 1'b1;
     fallback_walker = 1'b0;
     fallback_index = current.alloc;
-    ram_wdata = '0;
-    ram_wdata.pbn = current.pbn;
-    ram_wdata.birth = current.gen;
+    fallback_wdata = '0;
+    fallback_wdata.pbn = current.pbn;
+    fallback_wdata.birth = current.gen;
 
     if (resume_read) begin
       fallback_write = 1'b0;
@@ -192,26 +204,31 @@ module wfvbc_bank_pool
       fallback_index = current.alloc;
     end else if (write_tail) begin
       fallback_index = saved_index;
-      ram_wdata.pbn = saved_pbn;
-      ram_wdata.birth = saved_birth;
-      ram_wdata.link = current.alloc;
-      ram_wdata.link_valid = 1'b1;
+      fallback_wdata.pbn = saved_pbn;
+      fallback_wdata.birth = saved_birth;
+      fallback_wdata.link = current.alloc;
+      fallback_wdata.link_valid = 1'b1;
     end else if (write_back) begin
       fallback_index = current.head;
-      ram_wdata.birth = saved_birth;
-      ram_wdata.link = saved_link;
-      ram_wdata.link_valid = saved_link_valid;
-    end else if (evict_write) begin
+      fallback_wdata.birth = saved_birth;
+      fallback_wdata.link = saved_link;
+      fallback_wdata.link_valid = saved_link_valid;
+    end else if (evict_write || evict_write_read) begin
       fallback_index = current.head;
+    end else if (write_back_read) begin
+      fallback_index = current.head;
+      fallback_wdata.birth = entry.birth;
+      fallback_wdata.link = entry.link;
+      fallback_wdata.link_valid = entry.link_valid;
     end else if (may_start && next_reads) begin
       fallback_write = 1'b0;
       fallback_index = next_op.head;
     end else if (may_start && next_writes) begin
       fallback_index = next_op.alloc;
-      ram_wdata.pbn = next_op.pbn;
-      ram_wdata.birth = next_op.gen;
-      ram_wdata.link = next_op.head;
-      ram_wdata.link_valid = next_op.link_valid;
+      fallback_wdata.pbn = next_op.pbn;
+      fallback_wdata.birth = next_op.gen;
+      fallback_wdata.link = next_op.head;
+      fallback_wdata.link_valid = next_op.link_valid;
     end else begin
       fallback_access = walk_request;
       fallback_write = 1'b0;
@@ -221,16 +238,28 @@ module wfvbc_bank_pool
   end
 
   // HOP LOOP
-  // The next address and chip enables come straight from the compare.
-  // This is the one combinational loop through the SRAMs, so nothing else
-  // may be added to it.
+  // The next address and chip enables come straight from the compare: the
+  // next hop, or at the end of a tail walk that found no version in range
+  // the write of the new version. This is the one combinational loop
+  // through the SRAMs, so nothing else may be added to it.
   for (genvar bank = 0; bank < 4; bank++) begin : g_ce
-    assign ram_ce[bank] = hop_go ? (entry.link[1:0] == 2'(bank)) : (fallback_access & (fallback_index[1:0] == 2'(bank)));
+    assign ram_ce[bank] = hop_go ? (entry.link[1:0] == 2'(bank))
+                        : tail_write_new ? (current.alloc[1:0] == 2'(bank))
+                        : (fallback_access & (fallback_index[1:0] == 2'(bank)));
   end
 
-  assign ram_we = fallback_write & ~hop_go;
-  assign ram_index = hop_go ? entry.link : fallback_index;
-  assign walk_grant = fallback_walker & walk_request & ~hop_go;
+  assign ram_we = tail_write_new | (fallback_write & ~hop_go);
+  assign ram_index = hop_go ? entry.link : tail_write_new ? current.alloc : fallback_index;
+  assign walk_grant = fallback_walker & walk_request & ~hop_go & ~tail_write_new;
+
+  always_comb begin
+    ram_wdata = fallback_wdata;
+    if (tail_write_new) begin
+      ram_wdata = '0;
+      ram_wdata.pbn = current.pbn;
+      ram_wdata.birth = current.gen;
+    end
+  end
 
   // STATE
   always_ff @(posedge clk) begin
@@ -255,11 +284,11 @@ module wfvbc_bank_pool
             else if (resume_read)
               resume <= 1'b0;
             if (current_append & hop_end)
-              phase <= PH_WRITE_NEW;
+              phase <= tail_write_new ? PH_WRITE_TAIL : PH_WRITE_NEW;
             if (current.action == POOL_UPDATE)
-              phase <= PH_WRITE_BACK;
+              phase <= write_back_read ? PH_DONE : PH_WRITE_BACK;
             if (current.action == POOL_EVICT)
-              phase <= PH_EVICT_WRITE;
+              phase <= evict_write_read ? PH_DONE : PH_EVICT_WRITE;
           end
           PH_WRITE_NEW: begin
             if (write_new)
@@ -362,8 +391,8 @@ module wfvbc_bank_pool
   logic free_push;
 
   assign free_push = current_valid & (phase == PH_START) & (current.action == POOL_FREE) & ~walker_full;
-  assign walker_push = free_push | (evict_write & saved_link_valid);
-  assign walker_push_index = evict_write ? saved_link : current.head;
+  assign walker_push = free_push | (evict_write & saved_link_valid) | (evict_write_read & entry.link_valid);
+  assign walker_push_index = evict_write ? saved_link : evict_write_read ? entry.link : current.head;
   assign return_valid = current_valid & current_done & (phase == PH_START) & current_append;
   assign return_index = current.alloc;
 
