@@ -45,6 +45,7 @@ module wfvbc_ring_node
   logic                   capture_header;
   logic                   capture_data;
   logic [RING_W-1:0]      forward_data;
+  logic                   out_header;      // the flit on ring_out is a header
 
   // HEADER FIELDS
   assign in_kind = in_data[15:14];
@@ -103,6 +104,8 @@ module wfvbc_ring_node
   end
 
   // RESPONSE AND OUTPUT
+  // A reset never cuts a packet: a header that has left is followed by its data flit at the edge at which
+  // the reset acts, the response's from the bridge and a passing packet's from ring_in.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       send_state <= SEND_NONE;
@@ -117,9 +120,16 @@ module wfvbc_ring_node
   end
 
   always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n)
+      out_header <= 1'b0;
+    else
+      out_header <= answer_valid | (forward & header);
+  end
+
+  always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      out_valid <= 1'b0;
-      out_data <= '0;
+      out_valid <= out_header;
+      out_data <= !out_header ? '0 : (send_state == SEND_DATA) ? answer_data : in_data;
     end else if (answer_valid) begin
       out_valid <= 1'b1;
       out_data <= {RING_RESPONSE, RING_HOPS_W'(0), answer_status, access_address};

@@ -9,7 +9,7 @@ module wfvbc_fourstate_tb;
   localparam int RESET_CYCLES = 4;           // minimum length of either reset
   localparam int TOP_RESET_EDGE = 3;         // two synchronizer stages, then the register
   localparam int BANK_RESET_EDGE = 5;        // plus the top's bank reset register and the bank's own
-  localparam int RING_RESET_EDGE = 3;
+  localparam int RING_RESET_EDGE = 4;         // the edge after the reset acts: the flit of the third may complete a packet
   localparam int DMA_KNOWN_EDGE = 3;         // dma_wd_in is known from the start
   localparam int INIT_LIMIT = 140;           // req_ready after rst_n rises
   localparam int REQUESTS = 8;
