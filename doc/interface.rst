@@ -319,9 +319,9 @@ Responses of one bank leave in acceptance order. Responses of different banks ca
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A request that is transferred at edge 0 and resolves at its chain's head without contention has ``resp_valid`` high after edge 8. The consumer samples it at edge 9. Each further version read on the chain adds one cycle. For a lookup the limit is 10 cycles plus one cycle per hop. A fill below the head walks to the tail and writes twice, so fills, forks and invalidates have a looser limit without contention: 14 cycles plus one cycle per version in the extent's chain.
+A lookup that is transferred at edge 0 and resolves at its chain's head without contention has ``resp_valid`` high after edge 8. The consumer samples it at edge 9. Each further version read on the chain adds one cycle. For a lookup the limit is 10 cycles plus one cycle per hop. A fill below the head walks to the tail and writes twice, so fills, forks and invalidates have a looser limit without contention: 14 cycles plus one cycle per version in the extent's chain.
 
-With ``resp_ready`` held high, the cache accepts one request per cycle while requests resolve at the head, whether they spread over all banks or all go to one extent. A fill, a fork that writes a new head, an invalidate, or an evicting fill holds its bank's tag stage for one extra cycle, and a walk holds the bank's pool for one cycle per version read. Each bank can hold 12 requests in flight (``IN_FLIGHT``), and a request for a bank with none left waits at the port (``req_ready`` low), which also holds back requests for other banks.
+With ``resp_ready`` held high, the cache accepts one request per cycle while requests resolve at the head, whether they spread over all banks or all go to one extent. A request that writes the tag (a fill that returns FILLED, except a tail append, a fork that returns FORKED, and an invalidate that returns INVALIDATED) holds its bank's tag stage for one extra cycle, a fork that returns UPDATED holds its bank's pool for two cycles, and a walk holds the bank's pool for one cycle per version read. Each bank can hold 12 requests in flight (``IN_FLIGHT``), and a request for a bank with none left waits at the port (``req_ready`` low), which also holds back requests for other banks.
 
 Pass-through bus
 ~~~~~~~~~~~~~~~~
@@ -427,20 +427,20 @@ Both resets are asynchronous at the pins and pass a two-flop synchronizer in the
      - Every request and response in flight (dropped without a response), the tag arrays, the pools (all entries free), the eviction counters, the counters and the main half of the ring bridge
    * - ``ring_rst_n``
      - 4 cycles of ``ring_clk``; no ``clk`` cycles are needed
-     - The ring node and the ring half of the bridge (an access in progress is dropped without a response)
+     - The ring node and the ring half of the bridge (an access in progress gets a whole response or none)
 
 The two resets are independent. Either can be asserted alone or together with the other, at any time.
 
 Main reset
 ~~~~~~~~~~
 
-Until the first main reset has acted, the outputs hold whatever the flops powered up with, and ``resp_valid`` can be high. A request transferred in the two cycles after ``rst_n`` falls is discarded with the rest. Once the synchronized reset acts, ``req_ready`` and ``resp_valid`` are low. After ``rst_n`` rises, each bank clears its 128 tag sets, which takes 128 cycles, and ``req_ready`` rises when all four banks are done, at most 140 cycles after ``rst_n`` rises. The first request is accepted in that cycle. The pass-through bus is not reset.
+Until the first main reset has acted, the outputs hold whatever the flops powered up with, and ``resp_valid`` can be high. A request transferred before ``req_ready`` falls, which is up to the third rising edge of ``clk`` after ``rst_n`` falls (the fourth where the synchronizer resolves late), is discarded with the rest. Once the synchronized reset acts, ``req_ready`` and ``resp_valid`` are low. After ``rst_n`` rises, each bank clears its 128 tag sets, which takes 128 cycles, and ``req_ready`` rises when all four banks are done, at most 140 cycles after ``rst_n`` rises. The first request is accepted in that cycle. The pass-through bus is not reset.
 
 While the main domain is in reset, the ring node still answers every access, with status ERROR. An access that the main domain had already answered before the reset keeps its answer.
 
 Ring reset
 ~~~~~~~~~~
 
-While ``ring_rst_n`` is low, and until the third rising edge of ``ring_clk`` after it rises, every flit on ``ring_in`` is dropped and ``ring_out_valid`` is low. After that the node drops flits until it has seen one idle cycle, so that it starts again on a packet boundary. A packet whose first flit comes after that idle cycle is handled normally. An access in progress when ``ring_rst_n`` falls gets no response. The next access waits inside the node until the main half of the bridge has finished the old one, and is then answered normally.
+From the edge at which the synchronized reset acts until the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises, every flit on ``ring_in`` is dropped and ``ring_out_valid`` is low, except that a packet that has begun on ``ring_out`` is completed. After that the node drops flits until it has seen one idle cycle, so that it starts again on a packet boundary. The idle cycle can be the one at the third edge. A packet whose first flit comes after that idle cycle is handled normally. An access in progress when ``ring_rst_n`` falls gets a whole response or none. The next access waits inside the node until the main half of the bridge has finished the old one, and is then answered normally.
 
 Register values and the cache's content are not affected by ``ring_rst_n``.

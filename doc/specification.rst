@@ -166,7 +166,7 @@ Frees from the pool stage (a returned reservation) and from the free walker set 
 Pool stage
 ~~~~~~~~~~
 
-The pool stage serves one request at a time in pool queue order. Its first access comes in the cycle after the last access of the request before it, and every write of a request is issued before the next request's first read.
+The pool stage serves one request at a time in pool queue order. Its first access comes in the cycle after the last access of the request before it, and every write of a request is issued before the next request's first read. A request's writes follow its reads without a gap: an UPDATED fork or an evicting fill writes in the cycle after its read, from the read data, and a tail append writes its new version in the cycle in which its walk ends. Only a cycle that the walker's turn or a full walker queue takes delays such a write, which then comes from a saved copy of the entry. A walk that writes nothing lets the next request start in the cycle in which it ends.
 
 .. list-table::
    :header-rows: 1
