@@ -249,6 +249,17 @@ module wfvbc_bank_alloc
       free_count <= count_base;
   end
 
-  assign exhausted = free_count == '0;
+  // Registered beside the count, so that the walker's turn does not wait for
+  // a compare of the count in the pool stage's cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      exhausted <= 1'b0;
+    else if (return_valid & ~take)
+      exhausted <= 1'b0;
+    else if (take & ~return_valid)
+      exhausted <= count_base == FREE_COUNT_W'(1);
+    else
+      exhausted <= count_base == '0;
+  end
 
 endmodule

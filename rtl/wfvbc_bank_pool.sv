@@ -163,6 +163,7 @@ module wfvbc_bank_pool
   // A write that follows a read is made in the next cycle, from the read data. Only a cycle that the walker's
   // turn or a full walker queue takes sends it through the saved entry and a phase of its own.
   logic start_access;
+  logic tail_end_new;                      // a tail walk ends with no version in range
   logic tail_write_new;
   logic write_back_read;
   logic evict_write_read;
@@ -173,7 +174,8 @@ module wfvbc_bank_pool
   logic evict_write;
 
   assign start_access = current_valid & pool_turn & (phase == PH_START);
-  assign tail_write_new = start_access & current_append & hop_end & ~exists & ~found;
+  assign tail_end_new = current_append & hop_end & ~exists & ~found;
+  assign tail_write_new = start_access & tail_end_new;
   assign write_back_read = start_access & (current.action == POOL_UPDATE);
   assign evict_write_read = start_access & (current.action == POOL_EVICT) & ~walker_full;
   assign resume_read = start_access & resume;
@@ -186,16 +188,12 @@ module wfvbc_bank_pool
   logic               fallback_write;
   logic               fallback_walker;
   logic [INDEX_W-1:0] fallback_index;
-  version_entry_t     fallback_wdata;
 
   always_comb begin
     fallback_access = 1'b1;
     fallback_write = 1'b1;
     fallback_walker = 1'b0;
     fallback_index = current.alloc;
-    fallback_wdata = '0;
-    fallback_wdata.pbn = current.pbn;
-    fallback_wdata.birth = current.gen;
 
     if (resume_read) begin
       fallback_write = 1'b0;
@@ -204,31 +202,17 @@ module wfvbc_bank_pool
       fallback_index = current.alloc;
     end else if (write_tail) begin
       fallback_index = saved_index;
-      fallback_wdata.pbn = saved_pbn;
-      fallback_wdata.birth = saved_birth;
-      fallback_wdata.link = current.alloc;
-      fallback_wdata.link_valid = 1'b1;
     end else if (write_back) begin
       fallback_index = current.head;
-      fallback_wdata.birth = saved_birth;
-      fallback_wdata.link = saved_link;
-      fallback_wdata.link_valid = saved_link_valid;
     end else if (evict_write || evict_write_read) begin
       fallback_index = current.head;
     end else if (write_back_read) begin
       fallback_index = current.head;
-      fallback_wdata.birth = entry.birth;
-      fallback_wdata.link = entry.link;
-      fallback_wdata.link_valid = entry.link_valid;
     end else if (may_start && next_reads) begin
       fallback_write = 1'b0;
       fallback_index = next_op.head;
     end else if (may_start && next_writes) begin
       fallback_index = next_op.alloc;
-      fallback_wdata.pbn = next_op.pbn;
-      fallback_wdata.birth = next_op.gen;
-      fallback_wdata.link = next_op.head;
-      fallback_wdata.link_valid = next_op.link_valid;
     end else begin
       fallback_access = walk_request;
       fallback_write = 1'b0;
@@ -252,12 +236,33 @@ module wfvbc_bank_pool
   assign ram_index = hop_go ? entry.link : tail_write_new ? current.alloc : fallback_index;
   assign walk_grant = fallback_walker & walk_request & ~hop_go & ~tail_write_new;
 
+  // WRITE DATA
+  // Selected as the writes above are, but without the walker's turn, which
+  // only holds a write back: the data matter only in a cycle that writes.
   always_comb begin
-    ram_wdata = fallback_wdata;
-    if (tail_write_new) begin
-      ram_wdata = '0;
-      ram_wdata.pbn = current.pbn;
-      ram_wdata.birth = current.gen;
+    ram_wdata = '0;
+    ram_wdata.pbn = current.pbn;
+    ram_wdata.birth = current.gen;
+    if (current_valid && phase == PH_WRITE_TAIL) begin
+      ram_wdata.pbn = saved_pbn;
+      ram_wdata.birth = saved_birth;
+      ram_wdata.link = current.alloc;
+      ram_wdata.link_valid = 1'b1;
+    end else if (current_valid && phase == PH_WRITE_BACK) begin
+      ram_wdata.birth = saved_birth;
+      ram_wdata.link = saved_link;
+      ram_wdata.link_valid = saved_link_valid;
+    end else if (current_valid && phase == PH_START && current.action == POOL_UPDATE) begin
+      ram_wdata.birth = entry.birth;
+      ram_wdata.link = entry.link;
+      ram_wdata.link_valid = entry.link_valid;
+    end else if (current_valid && phase == PH_START && tail_end_new) begin
+      ram_wdata.link_valid = 1'b0;         // the new version, at the end of the tail
+    end else if (next_valid && next_writes && (!current_valid || overlap)) begin
+      ram_wdata.pbn = next_op.pbn;
+      ram_wdata.birth = next_op.gen;
+      ram_wdata.link = next_op.head;
+      ram_wdata.link_valid = next_op.link_valid;
     end
   end
 
