@@ -45,8 +45,32 @@ if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
 # The model carries no source latency, as in the flow's own abstracts.
 set_clock_latency -source 0 [all_clocks]
 
+# A view whose content is unchanged keeps its file and date, so that a level
+# above, whose synthesis waits on the views' dates, is not built again for
+# a change that does not reach them.
+proc replace_if_changed {new path} {
+  if {[file exists $path]} {
+    set a [open $new rb]
+    set b [open $path rb]
+    set same [expr {[read $a] eq [read $b]}]
+    close $a
+    close $b
+    if {$same} {
+      file delete $new
+      puts "views: $path unchanged"
+      return
+    }
+  }
+  file rename -force $new $path
+  puts "views: $path written"
+}
+
 file mkdir $::env(VIEW_DIR)
-write_timing_model -library_name ${name}_$corner $::env(VIEW_DIR)/${name}_$corner.lib
+set lib $::env(VIEW_DIR)/${name}_$corner.lib
+write_timing_model -library_name ${name}_$corner $lib.new
+replace_if_changed $lib.new $lib
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
+  set lef $::env(VIEW_DIR)/$name.lef
+  write_abstract_lef -bloat_occupied_layers $lef.new
+  replace_if_changed $lef.new $lef
 }
