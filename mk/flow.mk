@@ -150,7 +150,7 @@ COMMON_TCL := flow/common/open.tcl flow/common/constraints.tcl flow/common/corne
 SDC_SHIFT := constraints/$(LEVEL).shift.sdc
 VIEWS := $(BUILD)/views
 
-.PHONY: cts scan-order cts-repair grt route route-repair antenna eco eco-slew fill final gds views scan-shift
+.PHONY: cts scan-order cts-repair grt route route-repair antenna eco fill final gds views scan-shift
 cts: $(BUILD)/4_1_cts.odb
 scan-order: $(BUILD)/4_1_scan_order.odb
 cts-repair: $(BUILD)/4_2_cts_repair.odb
@@ -159,7 +159,6 @@ route: $(BUILD)/5_2_route.odb
 route-repair: $(BUILD)/5_2_route_repair.odb
 antenna: $(BUILD)/5_3_antenna.odb
 eco: $(BUILD)/5_3_eco.odb
-eco-slew: $(BUILD)/5_3_eco_slew.odb
 fill: $(BUILD)/5_4_fill.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.png
 gds: $(BUILD)/6_final.gds
@@ -212,16 +211,8 @@ $(eval $(call stage_rule,antenna,$(BUILD)/5_2_route_repair.odb,$(BUILD)/5_3_ante
 STAGE_INPUTS_eco := flow/common/eco_apply.tcl
 $(eval $(call stage_rule,eco,$(BUILD)/5_3_antenna.odb,$(BUILD)/5_3_eco.odb))
 
-# SLEW ECO
-# Nets over the slew limit on the ECO's extracted wires get their loads split
-# among new buffers and are routed again incrementally (eco_slew.tcl). A
-# level without such nets passes through unchanged.
-STAGE_INPUTS_eco_slew := $(REPORTS)/5_3_eco.spef
-$(REPORTS)/5_3_eco.spef: $(BUILD)/5_3_eco.odb
-$(eval $(call stage_rule,eco_slew,$(BUILD)/5_3_eco.odb,$(BUILD)/5_3_eco_slew.odb))
-
 # FILL
-$(eval $(call stage_rule,fill,$(BUILD)/5_3_eco_slew.odb,$(BUILD)/5_4_fill.odb))
+$(eval $(call stage_rule,fill,$(BUILD)/5_3_eco.odb,$(BUILD)/5_4_fill.odb))
 
 # FINAL
 # The database, DEF and netlist are written ahead of extraction, and the

@@ -1,3 +1,11 @@
+# TRIAL, NOT PART OF THE FLOW
+# Tried once as a stage between the ECO and fill, on release_005's routed
+# bank (run record eco_slew_trial_001): it split the one net over the limit
+# among six buffers, but its incremental route rerouted the whole bank and
+# stalled at 415 metal-spacing violations on M1 and M2 after three
+# iterations, and was stopped. It is kept for that record and runs nowhere;
+# the stage it read its inputs from is flow/common/eco.tcl.
+
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/constraints.tcl
 source $::env(FLOW_DIR)/common/corners.tcl
