@@ -217,3 +217,18 @@ The clock and scan plan of release 1.1 (specification, sections Clocking and Res
      - minor
      - None in the views. Flat timing, which reads both netlists and their parasitics, is the check that covers it, and a top that reads the SDC after its wires are estimated keeps that path at +19.5 ps flat (slew_trial_001). A global-route margin at the banks' clock pins was tried and repaired no path (slew_trial_001). The integration notes name the ideal input edge as a weakness of the views.
      - ``make flat-timing``, slew_trial_001, release_004
+   * - C21
+     - Found at the ports after release 1.1, not by the read: the pool stage spent a cycle without an access between an UPDATED fork's or an evicting fill's read and its write, a FILLED tail append spent one between the end of its walk and its first write, and a tail walk that ended EXISTS did not let the next request start in its last cycle. Runs of 200 such requests to one bank were accepted over 567 to 568 cycles instead of about 400.
+     - major
+     - A write that follows a read is made in the next cycle from the read data, the new version of a tail append in the cycle in which its walk ends, and the next request starts in the cycle in which a walk that writes nothing ends. The saved entry serves only a cycle that the walker's turn or a full walker queue takes (specification, section Pool stage).
+     - ``fork_then_lookups`` (382 cycles for each run of 200), ``full_pool`` (the saved-entry writes)
+   * - C22
+     - Found at the ports after release 1.1: the ring node cleared its output register at the edge at which the synchronized ring reset acted, so a header launched at the edge before lost its data flit, both the node's own response and a passing packet.
+     - major
+     - A header on ``ring_out`` at that edge is followed by its data flit, from the bridge or from ``ring_in``, and the node then stops on a packet boundary (interface specification, section Ring reset).
+     - ``ring`` (ring reset swept over 130 ``clk`` offsets of a register access and 60 of passing packets)
+   * - C23
+     - Found by the bank's sign-off record run of release_005, not by the read: one allocator net, a BUFx10 with 66 OR3 loads over a column of about 40 um, read 0.39 ns at SS and 0.41 ns at FF at its far loads on extracted wires (limit 0.32 ns), while global route had seen no miss. The wire's resistance sets the far slew: an SLVT BUFx16f in the driver's place still gave 0.37 ns.
+     - major
+     - A slew ECO stage after the ECO's swaps (``flow/common/eco_slew.tcl``) splits the loads of every net over the limit on the extracted wires among buffers of its own, legalizes only those and routes the changed nets again; a level without such nets passes through.
+     - ``signoff run`` (electrical), release_005

@@ -3,7 +3,7 @@ Whitefish-VBC integration
 
 Whitefish-VBC is delivered as one hard block, ``wfvbc``, 268.272 um wide and 281.34 um tall (75,476 um²), with four hardened banks inside. Every signal pin is on the bottom or the top edge, over the 59.5 um spine between the bank columns, on M5 and M7. The block routes signals on M2 to M7 and carries its grid on M8 and M9.
 
-The figures below come from the release run release_001 (``make signoff`` in a clean clone of commit 22a15b0, release 1.0), in which both levels pass ``signoff run --release``, except where another run is named. The clean-clone run closure_001 gave the same figures. Figures that rest on the SRAMs' typical-only models are estimates (see Known weaknesses). Release 1.1 (commit 13c01cc, run release_004) has been signed off since; these notes have not yet been brought to its figures, and its own figures are in the README, in the specification (section Partition budgets as delivered, with the port budgets that both levels meet) and in the run record release_004. The views check below was run on release_002's build and, with the same result, in release_004's ``make signoff``. The weaknesses listed at the end that name a release 1.0 figure (the route time, the four port overruns, the hold margins) are as release 1.0 had them; release 1.1 removed the overruns and the foot's crowding.
+The figures below come from the release run release_001 (``make signoff`` in a clean clone of commit 22a15b0, release 1.0), in which both levels pass ``signoff run --release``, except where another run is named. The clean-clone run closure_001 gave the same figures. Figures that rest on the SRAMs' typical-only models are estimates (see Known weaknesses). Release 1.1 (commit 13c01cc, run release_004) has been signed off since; these notes have not yet been brought to its figures, and its own figures are in the README, in the specification (section Partition budgets as delivered, with the port budgets that both levels meet) and in the run record release_004. The views check below was run on release_002's build and, with the same result, in release_004's ``make signoff``. The weaknesses listed at the end that name a release 1.0 figure (the route time, the four port overruns, the hold margins) are as release 1.0 had them; release 1.1 removed the overruns and the foot's crowding. Both releases carry two faults of the RTL that the ports show (design review, rows C21 and C22): evicting fills, UPDATED forks and fills below the head that end EXISTS take three cycles of their bank's pool instead of two, and a ring reset can cut a packet on ``ring_out`` after its header. The RTL is mended at commit 54125fc, whose layout (run release_005) is not signed off; the README gives its state.
 
 Pins
 ----

@@ -813,7 +813,7 @@ Almost every one of the top's 1,443 signal ports takes a buffer, its 576-bit bus
 RTL freeze
 ----------
 
-The RTL is frozen at commit 717a741, the last change to ``rtl/`` (``IN_FLIGHT`` set to 12). The first routed runs of both levels (bank_004, top_002) called for no RTL change, and the bench covers 99.8% of lines and 98.5% of branches, which CI checks against the 90% limit. From here on, an RTL change needs a reason from a report, a review finding or a failing test, and its commit names it.
+The RTL is frozen at commit 54125fc, the last change to ``rtl/``. The bench covers 99.9% of lines and 98.9% of branches of the whole block (function check on 338c8bb) and 99.8% and 98.5% of the bank (on 54125fc), which CI checks against the 90% limit. An RTL change needs a reason from a report, a review finding or a failing test, and its commit names it.
 
 Protocol model check
 --------------------

@@ -10,6 +10,8 @@ Pictures of earlier runs: `doc/images/wfvbc_bank_route.png` and `doc/images/wfvb
 
 ## Releases
 
+**The latest signed-off release is 1.1, commit 13c01cc (tag `v1.1`).** Its RTL has two faults that the ports show, mended since at commit 54125fc (design review, rows C21 and C22): the pool stage spent an idle cycle between a request's read and its write, so evicting fills, UPDATED forks and fills below the head that end EXISTS ran at one per three cycles of their bank instead of one per two; and a ring reset could cut a packet on `ring_out` after its header. The layout of the mended RTL, run release_005 (`runs/release_005.rst`), is built but not signed off: @@RELEASE5@@
+
 **Release 1.1 is commit 13c01cc (tag `v1.1`).** Run release_004 (`runs/release_004.rst`) built it in a clean clone into an empty build folder, ran `signoff run --record` on each level, and then `make signoff` at 13c01cc, which rebuilt nothing and ended with `MAKE SIGNOFF: every step passed`: SIGNOFF PASS under `signoff run --release` on the bank and on the top, the views check of both levels, and every own check (flat timing, clock report, design figures, four-state simulation). `runs/signoff.csv` holds release_004's figures. The build did not run from the empty folder to the end at one commit: the bank and the top's first stages ran on 87d5de4, the top from its placement on, on fce25fd, and `make signoff` on 13c01cc; the files that the bank's stages read are the same at all three, and every stage's stamp of input contents matched at 13c01cc. The commits after 13c01cc add only records and documents.
 
 Release 1.0 is commit 22a15b0 (tag `v1.0`, run release_001, `runs/release_001.rst`) and stays signed off at its own figures.
@@ -82,8 +84,8 @@ Release 1.1 (commit 13c01cc, tag `v1.1`) is signed off: `make signoff` in a clea
 Closed:
 - the interface specification, the specification, the design review table, and the reference model with its tests (48 pass);
 - the two Murphi models (`make model`), which pass and catch each of the four review fixes when it is removed;
-- the complete RTL at full size, frozen at commit 717a741;
-- the testbench, locked at release 1.0: all runs pass at RTL and, from random starts, on both levels' final netlists; coverage and mutants run in CI;
+- the complete RTL at full size, frozen at commit 54125fc with the pool stage's and the ring node's repairs (release 1.1 is built from the RTL of 717a741);
+- the testbench: all twelve runs pass at RTL; release 1.1's netlists passed them from random starts. Since release 1.1 it holds runs of 200 evicting fills, 200 fills below the head that end EXISTS and 200 UPDATED forks at one per two cycles (382 cycles each), FILLED tail appends at three cycles each in every bank, the pool stage's saved-entry writes on every bank, and a ring reset swept over 130 `clk` offsets of a register access and 60 of passing packets, where every packet must have two flits; each of these failed on release 1.1's RTL. Coverage on 54125fc's RTL: 99.9% of lines and 98.9% of branches of the whole block, 99.8% and 98.5% of the bank; coverage and mutants run in CI;
 - the bank: scan (six chains) ordered against its tree, clock tree with the SRAMs on the register tree, routing, ECO, GDS, the hand-off views (LEF, Liberty at SS, TT and FF each from a session of its own, netlist, SPEF, SDC, GDS) and SIGNOFF PASS --release;
 - the top: scan stitching of its eight chains ordered against the tree, the whole-block scan shift simulation, its tree with bank trunks, branch balancing, the port registers' own branch and the ECO's clock trim on extracted wires, buffers at every bank output, hold repair that leaves 60 ps of setup, its hand-off views, and SIGNOFF PASS --release;
 - release 1.1's targets: hold cells cut to 1,217 in the top (from 3,231) and 807 in each bank (from 2,921), the spine's foot evenly filled, the top's first detailed-route pass halved (7,828 from 16,679) and its route time down to 34.9 minutes, and the bank's port budgets re-split so that both sides meet them;
@@ -98,7 +100,7 @@ Open and weak:
 - the global-route SRAM balance can overshoot by a whole step on an SRAM stepped for the first time (`u_pool/g_ram[3]`, 26.2 ps after the flops' mean, inside the 20 ps offset budget at sign-off);
 - the bank's SRAM clock pins land up to 9.3 ps after its latest flop, which costs the hop loop some of its slack (`make hop-loop`, not run on release_004);
 - the top's tree step takes 36 minutes, most of it in trials of its delay steps;
-- four mutants survive. Two change only which free index the allocator hands out, one flips a spare tag bit, and one adds pool reads that no output uses. The specification leaves all four unobservable at the ports;
+- four mutants survive, 29 of 30 and 19 of 20 caught on each level (function checks on 338c8bb and 54125fc). Two change only which free index the allocator hands out, and one flips a spare tag bit. The fourth, in the bank's control draw, is one of two that the mutant check leaves undecided in turn from run to run: the tracker's load enable stuck high, whose extra loads nothing reads, or the pool stage's access flag held at its own value in the tail-link write. The specification leaves all of them unobservable at the ports;
 - the route repair stage stays in the flow as a guard and logs when it acts (it passed through in release_004). Its pass-through copies the database with the input's date, so each later `make` call reruns it (0 s);
 - the integration notes (`doc/integration.rst`) and the release reports (`doc/reports.rst`) keep release 1.0's figures except where they say otherwise; the specification's tables of budgets as delivered give release 1.1's;
 - ASAP7 has one extraction rule set, so the SPEF of the three corners are the same file; the SRAMs' typical-only models make every SRAM arc, the SRAMs' power and the IR drop estimates.
