@@ -206,3 +206,23 @@ One row a run that decided something. Slack in ps at SS unless marked, area in u
      - 0
      - bank 3,348, top 3,619
      - release_004
+   * - release_005
+     - both, clean clone: the bank from synthesis on 54125fc (the repaired RTL), the top on it; sign-off record run on the bank, a plain sign-off run on the top
+     - routed and extracted; not a release: the bank fails sign-off's electrical check (slew on one allocator net)
+     - bank +8.7 (sign-off), top +53.2 (sign-off)
+     - 0
+     - bank +4.3 (FF), top +0.3 (FF)
+     - 0
+     - 0
+     - bank 3,372, top 3,592
+     - release_005
+   * - eco_slew_trial_001
+     - wfvbc_bank, release_005's routed bank
+     - slew ECO stopped in its incremental route (415 violations after three passes)
+     - not run
+     - not run
+     - not run
+     - 0
+     - 415
+     - not run
+     - eco_slew_trial_001
