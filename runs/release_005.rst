@@ -75,7 +75,7 @@ Not run or not checked
 The fix at the source
 ---------------------
 
-The bank was built again from its placement in a separate clone (``/var/cache/trial7``, commit 1f049d9 with two uncommitted changes, on a copy of this run's bank build), with the top's fix: a fan-out limit of 32 in the placement's repair (a ``flow/wfvbc_bank/place_buffers.tcl`` with ``set_max_fanout 32``, as in ``flow/wfvbc/place_buffers.tcl``) and a 20% slew margin with no fan-out limit at global route (``GRT_SLEW_MARGIN=20``, ``GRT_MAX_FANOUT=0``, as ``mk/top.mk`` sets for the top). It is a trial; neither change is committed.
+The bank was built again from its placement in a separate clone (``/var/cache/trial7``, commit 1f049d9 with two uncommitted changes, on a copy of this run's bank build), with the top's fix: a fan-out limit of 32 in the placement's repair (a ``flow/wfvbc_bank/place_buffers.tcl`` with ``set_max_fanout 32``, as in ``flow/wfvbc/place_buffers.tcl``) and a 20% slew margin with no fan-out limit at global route (``GRT_SLEW_MARGIN=20``, ``GRT_MAX_FANOUT=0``, as ``mk/top.mk`` sets for the top). The two settings were committed after the trial, at 5812bed (``flow/wfvbc_bank/place_buffers.tcl``, ``mk/bank.mk``), with comments of their own, so the next bank build runs its placement again.
 
 * Placement's repair split 181 nets with 391 buffers (the fan-out limit), and global route's repair found 4 slew misses and put in 8 buffers. Setup at SS after the tree's repair +4.4 ps, at the end of global route +0.1 ps; hold cells 781 (1.7% of the cell area) after the tree's repair.
 * Detailed route: 9,993 violations after the first pass, none at the end, 62.6 minutes with the top's route beside it.
