@@ -38,6 +38,13 @@ Release 1.1 takes back the area that release 1.0's hold repair spent, at its cau
 - the tree's repair and the global-route stage read the SDC only once the wires are estimated, since the SDC takes the register nearest the mean clock arrival as the inputs' reference when it is read (sdc_trial_001);
 - the top limits fan-out to 32 at placement and repairs slew at global route with a 20% margin, since nets with many loads read far slower extracted than estimated (slew_trial_001, release_004).
 
+Since release 1.1:
+- the pool stage writes in the cycle after a read, from the read data, writes a tail append's new version in the cycle in which its walk ends, lets the next request start in the cycle in which a walk that writes nothing ends, selects its write data without the walker's turn, and the allocator registers its `exhausted` flag (design review, row C21);
+- the ring node follows a header on `ring_out` with its data flit at the edge at which the ring reset acts, so a reset never cuts a packet (row C22); the four-state check reads `ring_out` from the edge after the reset acts;
+- the interface specification states the throughput of the requests that hold the tag stage or the pool, the main reset's discard window and the ring reset's packet boundary;
+- the bank limits fan-out to 32 at placement and repairs slew at global route with a 20% margin, as the top does (row C23, release_005);
+- a hand-off view whose content is unchanged keeps its file and date, so that the top is not built again for a bank change that does not reach its views.
+
 ## Targets and results
 
 The figures come from run release_004 (release 1.1, commit 13c01cc) unless a row names another run.
