@@ -10,7 +10,7 @@ Pictures of earlier runs: `doc/images/wfvbc_bank_route.png` and `doc/images/wfvb
 
 ## Releases
 
-**The latest signed-off release is 1.1, commit 13c01cc (tag `v1.1`).** Its RTL has two faults that the ports show, mended since at commit 54125fc (design review, rows C21 and C22): the pool stage spent an idle cycle between a request's read and its write, so evicting fills, UPDATED forks and fills below the head that end EXISTS ran at one per three cycles of their bank instead of one per two; and a ring reset could cut a packet on `ring_out` after its header. The layout of the mended RTL, run release_005 (`runs/release_005.rst`), is built but not signed off: the bank fails sign-off's electrical check on one net's slew (first item under Open), while every other check of the bank passes, with setup +8.7 ps at SS and hold +4.3 ps at FF. The top, built on that bank, passes every sign-off check of its own (setup +53.2 ps at SS, hold +0.3 ps at FF, IR drop 1.95%, first detailed-route pass 7,800 violations) and fails only the bank's verdict and the record of release 1.1's figures; hold cells are 883 in the bank (1.91%) and 1,174 in the top (3.34%), within release 1.1's targets. The bank built again with the top's fan-out limit at placement and slew margin at global route passed sign-off's electrical, slack, clocks and IR checks in a trial (setup +6.1 ps, hold +5.7 ps at FF, clock slew 57.8 ps against 60 ps); both settings are committed (5812bed), and with them the bank and the top must be built again and the release run made, which is the next step.
+**The latest signed-off release is 1.1, commit 13c01cc (tag `v1.1`).** Its RTL has two faults that the ports show, mended since at commit 54125fc (design review, rows C21 and C22): the pool stage spent an idle cycle between a request's read and its write, so evicting fills, UPDATED forks and fills below the head that end EXISTS ran at one per three cycles of their bank instead of one per two; and a ring reset could cut a packet on `ring_out` after its header. The layout of the mended RTL, run release_005 (`runs/release_005.rst`), is built but not signed off: the bank fails sign-off's electrical check on one net's slew (first item under Open), while every other check of the bank passes, with setup +8.7 ps at SS and hold +4.3 ps at FF. The top, built on that bank, passes every sign-off check of its own (setup +53.2 ps at SS, hold +0.3 ps at FF, IR drop 1.95%, first detailed-route pass 7,800 violations) and fails only the bank's verdict and the record of release 1.1's figures, while the own clock report finds the banks' clock pins (224.7 ps nominal at the earliest, floor 228) and the port registers (436.0 ps, floor 440) under their budgets; hold cells are 883 in the bank (1.91%) and 1,174 in the top (3.34%), within release 1.1's targets. The bank built again with the top's fan-out limit at placement and slew margin at global route passed sign-off's electrical, slack, clocks and IR checks in a trial (setup +6.1 ps, hold +5.7 ps at FF, clock slew 57.8 ps against 60 ps); both settings are committed (5812bed), and with them the bank and the top must be built again and the release run made, which is the next step.
 
 **Release 1.1 is commit 13c01cc (tag `v1.1`).** Run release_004 (`runs/release_004.rst`) built it in a clean clone into an empty build folder, ran `signoff run --record` on each level, and then `make signoff` at 13c01cc, which rebuilt nothing and ended with `MAKE SIGNOFF: every step passed`: SIGNOFF PASS under `signoff run --release` on the bank and on the top, the views check of both levels, and every own check (flat timing, clock report, design figures, four-state simulation). `runs/signoff.csv` holds release_004's figures. The build did not run from the empty folder to the end at one commit: the bank and the top's first stages ran on 87d5de4, the top from its placement on, on fce25fd, and `make signoff` on 13c01cc; the files that the bank's stages read are the same at all three, and every stage's stamp of input contents matched at 13c01cc. The commits after 13c01cc add only records and documents.
 
