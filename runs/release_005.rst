@@ -69,7 +69,7 @@ Not run or not checked
 ----------------------
 
 * ``signoff run --release`` and ``make signoff`` were not run: the bank's electrical check fails, so neither could pass, and a bank with the fix below needs the top built again.
-* Of the project's own checks (``make own-checks`` on this build, with the bank's record run and the top's plain run as ``build/signoff``), the four-state simulation and the design figures pass (``design_figures.txt``): hold cells 883 in the bank (1.91% of its cell area) and 1,174 in the top (3.34%), SLVT 25.6% in the bank, 20.8% in the top and 24.8% of the whole block's 109,838 cells, the bank at 53.2% utilization at its floorplan. The clock report (``clock_report_excerpt.txt``, its SS items; TT and FF had not ended when it was read) passes the flat insertion, 457.8 to 526.7 ps late derated at SS with a window of 68.9 ps, and the bank's budgets, and FAILS two of the top's: the banks' clock pins at 224.7 to 235.6 ps nominal against a floor of 228 ps, and the port registers at 436.0 to 442.0 ps against a floor of 440 ps. The top's tree and ECO trim are to be read again on the fixed bank. Flat timing was still running when this record was written; its result was not read.
+* Of the project's own checks (``make own-checks`` on this build, with the bank's record run and the top's plain run as ``build/signoff``), the four-state simulation and the design figures pass (``design_figures.txt``): hold cells 883 in the bank (1.91% of its cell area) and 1,174 in the top (3.34%), SLVT 25.6% in the bank, 20.8% in the top and 24.8% of the whole block's 109,838 cells, the bank at 53.2% utilization at its floorplan. The clock report (``clock_report_excerpt.txt``) passes the flat insertion, 457.8 to 526.7 ps late derated at SS with a window of 68.9 ps, and the bank's budgets, and FAILS two of the top's: the banks' clock pins at 224.7 to 235.6 ps nominal against a floor of 228 ps, and the port registers at 436.0 to 442.0 ps against a floor of 440 ps. The top's tree and ECO trim are to be read again on the fixed bank. Flat timing passes in both modes at SS and FF (``flat_timing_excerpt.txt``): setup +8.7 ps at SS (inside a bank), hold +0.3 ps at FF and +12.0 ps at SS; the thinnest crossing into a bank in setup is ``scan_in[13]`` into ``u_bank2`` at +10.5 ps. ``make own-checks`` therefore ends FAIL, on the clock report alone.
 * ``make port-budgets``, ``make hold-classes`` and ``make hop-loop`` were not run on this build.
 
 The fix at the source
