@@ -37,7 +37,13 @@ $(BANK_VIEW_FILES):
 	@echo "$@ is missing: the bank's views are built with 'make LEVEL=wfvbc_bank views'"
 	@exit 1
 
-$(BUILD)/1_synth.odb: $(BANK_VIEW_FILES)
+# The top's synthesis waits on the content of the bank's views, not their
+# dates, as every stage does on its inputs: a bank built again to the same
+# views leaves the top as built.
+$(STAMPS)/bank_views.sha: $(BANK_VIEW_FILES) FORCE
+	$(call content_stamp,$(BANK_VIEW_FILES),)
+
+$(BUILD)/1_synth.odb: $(STAMPS)/bank_views.sha
 
 # HOLD REPAIR
 # The top's input ports are timed from the flops' mean clock arrival, early

@@ -196,11 +196,19 @@ proc report_balance {label} {
 # of the top's flop range meets the middle of the banks' sink range, which
 # keeps the window across both levels smallest. Each step is one buffer,
 # and each chain stops at the step that lands closest.
-set pin_target 257.0                    ;# ps, late derated at SS
-# On extracted wires the register tree comes out faster against the bank
-# trunks than the placement estimate here says (release_002: the top flops'
-# middle 14.3 ps before the banks' middle at sign-off, after 0.9 ps here).
-# The ECO stage trims that on the extracted wires (flow/wfvbc/eco_clock.tcl).
+#
+# The estimates here run later than the extracted wires. In release_005 the
+# bank pins came out 6.6 to 20.4 ps earlier on the ECO's extraction than
+# here (mean 11.9), the top flops' middle 20.9 ps and the port registers'
+# 21.7 ps, which left one bank pin at 224.7 ps nominal and the earliest port
+# register at 436.0, under the floors of 228 and 440 (specification, Clock
+# plan by sink group). The pins are therefore aimed 12 ps above the 257 ps
+# of the plan, and the top's flops and port registers, which follow the
+# pins, with them. On the extracted wires the ECO stage brings a pin that
+# lands outside its range back into it, and trims the top flops against the
+# pins (flow/wfvbc/eco_clock.tcl).
+set pin_allowance 12.0                  ;# ps, estimate over extraction
+set pin_target [expr {257.0 + $pin_allowance}] ;# ps, late derated at SS
 
 # The middle of the top's flop range, on one flop of each leaf net.
 proc middle {} {

@@ -139,6 +139,33 @@ proc trim_flavours {label measure target {minimum -1e9}} {
   return [list $swaps [$measure]]
 }
 
+# The banks' clock pins have a range of their own, 228 to 250 ps nominal
+# (specification, Clock plan by sink group), 239.4 to 262.5 ps late
+# derated. A pin outside it, with 3 ps kept from each end, has the steps of
+# its own chain (clk_balance_u_bankN_*) trimmed towards the nearer end; a pin
+# inside it keeps its steps. This comes first, since the top flops' target
+# follows the pins.
+set clock_trim_pin_low [expr {228.0 * 1.05 + 3.0}]
+set clock_trim_pin_high [expr {250.0 * 1.05 - 3.0}]
+proc trim_pin_of {bank} {
+  return [clock_arrival [sta::find_pin [$bank getName]/clk] ss]
+}
+set pin_lines {}
+set pin_swaps 0
+foreach bank $trim_banks {
+  set label [string map {/ _} [$bank getName]]
+  set before [trim_pin_of $bank]
+  set target [expr {min(max($before, $clock_trim_pin_low), $clock_trim_pin_high)}]
+  set after $before
+  set swaps 0
+  if {$target != $before} {
+    proc trim_pin_$label {} [list trim_pin_of $bank]
+    lassign [trim_flavours $label trim_pin_$label $target $clock_trim_pin_low] swaps after
+    incr pin_swaps $swaps
+  }
+  lappend pin_lines [format "%-36s %8.1f %8.1f %8.1f %6d" "[$bank getName] clock pin" $before $after $target $swaps]
+}
+
 set trim_out [open $clock_trim_report w]
 set pins [trim_bank_pins]
 set flop_target [expr {$pins + $trim_bank_middle}]
@@ -158,6 +185,9 @@ set port_target [expr {max($flops_after - $clock_trim_advance, $port_minimum)}]
 lassign [trim_flavours port_registers trim_ports $port_target $port_minimum] port_swaps ports_after
 
 puts $trim_out [format "%-36s %8s %8s %8s %6s" group before after target swaps]
+foreach line $pin_lines {
+  puts $trim_out $line
+}
 puts $trim_out [format "%-36s %8.1f %8.1f %8.1f %6d" "top flops, middle" $flops_before $flops_after $flop_target $register_swaps]
 puts $trim_out [format "%-36s %8.1f %8.1f %8.1f %6d" "port registers, middle" $ports_before $ports_after $port_target $port_swaps]
 lassign [trim_range $trim_flop_leaves] flop_low flop_high
@@ -169,10 +199,11 @@ foreach bank $trim_banks {
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match clk_balance_registers_* $name] || [string match clk_balance_port_registers_* $name]} {
+  if {[string match clk_balance_registers_* $name] || [string match clk_balance_port_registers_* $name] ||
+      ([string match clk_balance_u_bank*_* $name] && [dict get $original $name] ne [[$inst getMaster] getName])} {
     puts $trim_out [format "%-36s %s -> %s" $name [dict get $original $name] [[$inst getMaster] getName]]
   }
 }
 close $trim_out
 puts [format "eco: clock trim, top flops %.1f -> %.1f (target %.1f), port registers %.1f -> %.1f (target %.1f), %d swaps" \
-  $flops_before $flops_after $flop_target $ports_before $ports_after $port_target [expr {$register_swaps + $port_swaps}]]
+  $flops_before $flops_after $flop_target $ports_before $ports_after $port_target [expr {$pin_swaps + $register_swaps + $port_swaps}]]
