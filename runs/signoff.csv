@@ -4,33 +4,33 @@ wfvbc,bench_cycles,72899
 wfvbc,bench_head_latency_cycles,9
 wfvbc,bench_window_end_ns,5556
 wfvbc,bench_window_start_ns,1112
-wfvbc,cell_area_um2,3619.16
+wfvbc,cell_area_um2,3602.41
 wfvbc,core_area_um2,74293.1
 wfvbc,die_area_um2,75475.6
 wfvbc,excepted_endpoints,476
 wfvbc,exceptions,26
-wfvbc,hold_slack_ns,0.003712
+wfvbc,hold_slack_ns,0.004629
 wfvbc,max_delays_ns,11.111
 wfvbc,period_ns,1.111
-wfvbc,power_mw,154.391
-wfvbc,setup_slack_ns,0.075739
-wfvbc,synth_cells,11671
-wfvbc,timed_endpoints,23470
-wfvbc,wire_length_um,373602
+wfvbc,power_mw,154.44
+wfvbc,setup_slack_ns,0.031486
+wfvbc,synth_cells,11693
+wfvbc,timed_endpoints,23474
+wfvbc,wire_length_um,374312
 wfvbc_bank,bench_accepts_per_kcycle,1000
 wfvbc_bank,bench_cycles,72899
 wfvbc_bank,bench_head_latency_cycles,9
 wfvbc_bank,bench_window_end_ns,5556
 wfvbc_bank,bench_window_start_ns,1112
-wfvbc_bank,cell_area_um2,3348.36
+wfvbc_bank,cell_area_um2,3373.62
 wfvbc_bank,core_area_um2,13360.7
 wfvbc_bank,die_area_um2,13925.1
 wfvbc_bank,excepted_endpoints,0
 wfvbc_bank,exceptions,2
-wfvbc_bank,hold_slack_ns,0.005313
+wfvbc_bank,hold_slack_ns,0.005735
 wfvbc_bank,period_ns,1.111
-wfvbc_bank,power_mw,35.9241
-wfvbc_bank,setup_slack_ns,0.002437
-wfvbc_bank,synth_cells,21664
-wfvbc_bank,timed_endpoints,17970
-wfvbc_bank,wire_length_um,191707
+wfvbc_bank,power_mw,35.9539
+wfvbc_bank,setup_slack_ns,0.006079
+wfvbc_bank,synth_cells,21741
+wfvbc_bank,timed_endpoints,17974
+wfvbc_bank,wire_length_um,198279
