@@ -230,5 +230,10 @@ The clock and scan plan of release 1.1 (specification, sections Clocking and Res
    * - C23
      - Found by the bank's sign-off record run of release_005, not by the read: one allocator net, a BUFx10 with 66 OR3 loads over a column of about 40 um, read 0.39 ns at SS and 0.41 ns at FF at its far loads on extracted wires (limit 0.32 ns), while global route had seen no miss. The wire's resistance sets the far slew: an SLVT BUFx16f in the driver's place still gave 0.37 ns.
      - major
-     - A slew ECO stage after the ECO's swaps (``flow/common/eco_slew.tcl``) splits the loads of every net over the limit on the extracted wires among buffers of its own, legalizes only those and routes the changed nets again; a level without such nets passes through.
-     - ``signoff run`` (electrical), release_005
+     - The bank limits fan-out to 32 in placement's repair and repairs slew at global route with a 20% margin, as the top does, so that the buffers are sized on their own wires. A slew ECO on the routed bank stalled in its incremental route (eco_slew_trial_001) and is not in the flow.
+     - ``signoff run`` (electrical), release_005's trial bank, release_006
+   * - C24
+     - Found by the clock report of release_005, not by the read: every sink of the top came out 7 to 22 ps earlier on extracted wires than the tree step's placement estimate, which left ``u_bank0``'s clock pin at 224.7 ps nominal against the floor of 228 ps and the earliest port register at 436.0 ps against 440 ps. The ECO's trim could not raise them: their delay steps were already at the slowest threshold flavour.
+     - major
+     - The tree step aims the bank pins 12 ps above the plan's 257 ps late derated, and the top's flops and port registers follow the pins. On the extracted wires the ECO's trim brings each bank pin into its range by the threshold flavours of its own chain (specification, section Clock plan by sink group).
+     - ``make clock-report``, release_006

@@ -3,7 +3,7 @@ Whitefish-VBC integration
 
 Whitefish-VBC is delivered as one hard block, ``wfvbc``, 268.272 um wide and 281.34 um tall (75,476 um²), with four hardened banks inside. Every signal pin is on the bottom or the top edge, over the 59.5 um spine between the bank columns, on M5 and M7. The block routes signals on M2 to M7 and carries its grid on M8 and M9.
 
-The figures below come from the release run release_001 (``make signoff`` in a clean clone of commit 22a15b0, release 1.0), in which both levels pass ``signoff run --release``, except where another run is named. The clean-clone run closure_001 gave the same figures. Figures that rest on the SRAMs' typical-only models are estimates (see Known weaknesses). Release 1.1 (commit 13c01cc, run release_004) has been signed off since; these notes have not yet been brought to its figures, and its own figures are in the README, in the specification (section Partition budgets as delivered, with the port budgets that both levels meet) and in the run record release_004. The views check below was run on release_002's build and, with the same result, in release_004's ``make signoff``. The weaknesses listed at the end that name a release 1.0 figure (the route time, the four port overruns, the hold margins) are as release 1.0 had them; release 1.1 removed the overruns and the foot's crowding. Both releases carry two faults of the RTL that the ports show (design review, rows C21 and C22): evicting fills, UPDATED forks and fills below the head that end EXISTS take three cycles of their bank's pool instead of two, and a ring reset can cut a packet on ``ring_out`` after its header. The RTL is mended at commit 54125fc, whose layout (run release_005) is not signed off; the README gives its state.
+The figures below come from the release run release_006 (``make signoff`` in a clean clone of commit 03e037f, release 1.2, tag ``v1.2``) except where another run is named. Sign-off's figures are those of its record runs on each level, which both ended with SIGNOFF PASS. Release 1.2 lays out the RTL with the pool stage's and the ring node's repairs (design review, rows C21 and C22). Figures that rest on the SRAMs' typical-only models are estimates (see Known weaknesses). The views check below ran in release_006's ``make signoff`` and passed on both levels.
 
 Pins
 ----
@@ -51,7 +51,7 @@ The block expects the chip to meet these budgets outside it. They count from the
      - ``ring_clk``
      - 4 ns
 
-Every input is assumed to be driven by a ``BUFx2_ASAP7_75t_R``, and every output to carry 4 fF. A stronger load or a weaker driver is outside what the block is timed for. Inside these budgets the block meets setup with 68.8 ps to spare at SS and hold with 0.5 ps at FF (sign-off).
+Every input is assumed to be driven by a ``BUFx2_ASAP7_75t_R``, and every output to carry 4 fF. A stronger load or a weaker driver is outside what the block is timed for. Inside these budgets the block meets setup with 31.5 ps to spare at SS and hold with 4.6 ps at FF (sign-off).
 
 Clocks
 ------
@@ -65,11 +65,11 @@ Clocks
    * - Clock, late derated at SS from the block's pin
      - Delivered
    * - ``clk``, every flop and SRAM clock pin
-     - 476.9 to 538.3 ps, a window of 61.4 ps (limits 595 ps and 100 ps)
+     - 478.3 to 538.4 ps, a window of 60.1 ps (limits 595 ps and 100 ps)
    * - ``clk``, early derated at FF
-     - 236.1 ps at the earliest sink, 331.3 ps late derated at the latest
-   * - ``ring_clk``, its 59 flops
-     - 64.9 to 66.6 ps; 33.8 ps early derated at FF
+     - 224.0 ps at the earliest sink, 346.6 ps late derated at the latest
+   * - ``ring_clk``, its 60 flops
+     - 66.2 to 67.5 ps; 34.4 ps early derated at FF
 
 The chip's clock tree must balance the registers that talk to the block to this insertion, because the port budgets assume that both sides see the clock at the same time. The per-level budgets that make up the ``clk`` insertion are given in the specification (section Clocking), the delivered figures by level and sink group in the clock and timing reports (section Clock report), and every sink's arrival in the clock report's full tables (``make clock-report``).
 
@@ -91,13 +91,13 @@ The block is full scan with 32 chains on ``scan_in`` and ``scan_out``. A chain s
      - Flops each
    * - 0 to 23
      - Bank *k* holds chains 6 *k* to 6 *k* + 5
-     - 690, and 685 on its sixth
+     - 690, and 686 on its sixth
    * - 24 to 30
      - Top, ``clk``
      - 743 to 747
    * - 31
      - Top, ``ring_clk``
-     - 59
+     - 60
 
 .. list-table::
    :header-rows: 1
@@ -131,16 +131,16 @@ The block's grid is on M8 and M9, and its supply pins are that grid. Inside, M7 
      - Workload power at TT
      - Static IR drop (sign-off)
    * - Bank, each
-     - 35.9 mW
-     - 0.49% (3.4 mV)
+     - 35.95 mW
+     - 0.47% (3.3 mV)
    * - Top, its own cells
-     - 10.7 mW
-     - 1.78% (12.5 mV) with each bank's own power
+     - 10.6 mW
+     - 1.81% (12.7 mV) with each bank's own power
    * - Block
-     - 154.3 mW
+     - 154.4 mW
      -
 
-The power is that of the testbench's workload run, as sign-off reports it. The IR drop is figured with 1.5 mW for each SRAM.
+The power is that of the testbench's workload run, as sign-off reports it. The top's own figure is the block's total less the four banks' 35.95 mW each. The IR drop is the worse of the two rails and is figured with 1.5 mW for each SRAM.
 
 Views
 -----
@@ -173,7 +173,7 @@ Views
      - One file per mode; ``LEVEL.timing.sdc`` is the functional one without ``set_driving_cell``, as the Liberty views were written from it
      - Sign-off's sdc and constrained checks
 
-``make views-check`` loads one level's netlist, abstract and three timing models in one OpenROAD session, after the cells and macros that the level's flow reads, and holds them against each other. On release_002's build the top's netlist, abstract and each corner's model carry the same 1,443 ports (744 inputs, 699 outputs) with the same directions, every abstract pin has a shape (on M5, M7, M8 and M9), the abstract is the die's size (268.272 x 281.34 um), and each model flags ``clk`` and ``ring_clk`` as clocks and has 741 setup, 739 hold and 699 clock-to-output arcs. ``scan_en`` has no arc, since the model's SDC holds it constant, and ``rst_n`` and ``ring_rst_n`` have no hold arc, since the SDC sets their hold false from the port (both reach only a synchronizer). The bank's views pass the same check with 201 ports, 110 setup, 110 hold and 89 clock-to-output arcs. The check does not compare arc values between corners or against sign-off, pin positions against the top's floorplan, the GDS, the SPEF or the mode SDCs.
+``make views-check`` loads one level's netlist, abstract and three timing models in one OpenROAD session, after the cells and macros that the level's flow reads, and holds them against each other. On release_006's build the top's netlist, abstract and each corner's model carry the same 1,443 ports (744 inputs, 699 outputs) with the same directions, every abstract pin has a shape (on M5, M7, M8 and M9), the abstract is the die's size (268.272 x 281.34 um), and each model flags ``clk`` and ``ring_clk`` as clocks and has 741 setup, 739 hold and 699 clock-to-output arcs. ``scan_en`` has no arc, since the model's SDC holds it constant, and ``rst_n`` and ``ring_rst_n`` have no hold arc, since the SDC sets their hold false from the port (both reach only a synchronizer). The bank's views pass the same check with 201 ports, 110 setup, 110 hold and 89 clock-to-output arcs. The check does not compare arc values between corners or against sign-off, pin positions against the top's floorplan, the GDS, the SPEF or the mode SDCs.
 
 What rests on the SRAMs' typical-only models, and is therefore an estimate: every SRAM arc in the bank's Liberty views at SS and FF (the typical arcs derated by 10% each way), so the bank's setup and hold through its SRAMs and the hop loop; the SRAM clock pins' load in the bank's tree; the SRAMs' power, and with it the bank's and the top's workload power and IR drop (1.5 mW each SRAM is assumed there). The SRAMs' layout is an empty cell, so the GDS carries no SRAM geometry.
 
@@ -182,7 +182,7 @@ Known weaknesses
 
 * The SRAMs have only a typical Liberty view, derated by 10% at SS. Every SRAM path and the power are estimates.
 * The Liberty views' arcs are scalar values, computed at an ideal edge on each input. A level above that drives a bank input with a slow edge sees that input's setup arc as too kind: in release_003 a 110 ps edge at SS on ``u_bank2``'s ``scan_in[3]`` made the path 41 ps worse in flat timing than in the top's own timing (design review, row C20). Time the boundary flat, as ``make flat-timing`` does, or keep the edges at the bank's inputs sharp.
-* The foot of the spine is nearly full, so the top's detailed route takes 87 to 95 minutes. A route repair stage stays in the flow for violations that the router leaves; it was not needed in closure_001 or release_001. Filling the foot evenly cleared the crowding but took the top's hold cells to 10.0% of its area (foot_trial_001).
-* Inside the bank's port budgets the top's segment overruns in four places, each covered by the bank's own margin: the scan ports (which carry the chip's scan budget straight to the bank), ``init_done`` and ``free_count`` of ``u_bank2`` by 35.0 ps at setup, and the response of ``u_bank1`` by 5.3 ps at hold (specification, section Partition budgets as delivered). A bank rebuilt later must keep those margins.
-* Hold is met by 0.5 ps at FF in the top (a scan path between response FIFO flops) and by 4.2 ps in the bank alone (6.3 ps flat).
-* The bank's SRAM clock pins land up to 15 ps after its latest flop, which costs the hop loop about 42 ps (the loop keeps 39.0 ps at SS).
+* The margins are thin. Setup is met by 6.1 ps at SS in the bank, from a tag tracker overlay bit to an allocator clock gate's enable, and flat timing reads the same path in ``u_bank2``. Hold at FF is met by 4.6 ps in the top, on a scan path between two write-select flops of a response FIFO, and by 5.7 ps in the bank alone (8.2 ps inside a bank in flat timing).
+* Both levels meet the bank's port budgets in each group and bank in both modes (``make port-budgets``). The thinnest figures are the response's hold at ``u_bank1`` (9.8 ps outside against its minimum of -15 ps, 14.5 ps flat), ``scan_in`` setup in mode ``func`` at ``u_bank2`` (21.1 ps inside, 24.6 ps outside) and ``scan_in`` hold inside the bank (5.8 ps). A bank rebuilt later must keep its inside figures.
+* The top's detailed route is the longest step of the flow. In release_006 it took 72.0 minutes on 8 threads after a first pass that left 7,643 violations, and the bank's route took 52.1 minutes after 9,993. Both ended with none. A route repair stage stays in the flow for violations that the router leaves, and it had nothing to do on either level.
+* The bank's SRAM clock pins arrive at 229.7 to 268.6 ps nominal at SS, against 226.8 to 265.4 ps for its flops (mean 246.4 ps), so the latest lands 3.2 ps after the latest flop and the earliest 16.7 ps before the mean. The hop loop keeps 39.4 ps at SS (``make hop-loop``). With all pool SRAM clock pins at the flops' mean its worst pair of SRAMs would keep 43.6 ps, so the offset now costs the loop about 4 ps.

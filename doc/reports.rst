@@ -1,7 +1,7 @@
 Whitefish-VBC clock and timing reports
 ======================================
 
-These are the project's own reports on the released design, beside the sign-off runs of each level. All figures come from the build of the release run release_001 (``make signoff`` in a clean clone of commit 22a15b0), read by the report scripts of the commits after the release (e7b4fd0, and the next commit for the pass-through group of the clock report) after the run had ended. The release commit's own checks gave the same verdicts and judged figures in the run itself. Short excerpts are committed in ``runs/release_001``; the full reports are written into ``build/own_checks`` by the make targets named below.
+These are the project's own reports on the released design, beside the sign-off runs of each level. All figures come from the build of release_006 (release 1.2, commit 03e037f). The report scripts of that commit read it outside the ``make signoff`` run, on the extracted parasitics of sign-off's record runs (``build/signoff-record``, the same layout as the release run's). Short excerpts are committed in ``runs/release_006``. The make targets named below write the full reports into ``build/own_checks``, and for this build they were written into ``build/own_checks_extra``.
 
 Clock report
 ------------
@@ -14,6 +14,8 @@ Clock report
 
 Arrivals count from the ``clk`` port with its driver, or from the bank's clock pin for the bank alone, in ps. *Late* is the latest late arrival and *early* the earliest early arrival of the group, both derated. *Spread* is the late spread of the group.
 
+The flat ``clk`` insertion and its window stay inside their limits of 595 ps and 100 ps, and the report ends with CLOCK REPORT PASS.
+
 .. list-table:: Flat, both levels
    :header-rows: 1
    :widths: 22 10 17 17 17 17
@@ -25,41 +27,47 @@ Arrivals count from the ``clk`` port with its driver, or from the bank's clock p
      - Early at FF
      - Late at FF
    * - Bank flops (four banks)
-     - 16,540
-     - 482.7 to 522.7
-     - 40.0
-     - 244.7
-     - 330.7
+     - 16,544
+     - 483.1 to 535.1
+     - 52.0
+     - 251.3
+     - 329.4
    * - Bank SRAM clock pins
      - 32
-     - 476.9 to 538.3
-     - 61.4
-     - 256.0
-     - 328.0
+     - 486.1 to 538.4
+     - 52.3
+     - 267.9
+     - 346.6
    * - Top flops, without the pass-through stages
      - 4,063
-     - 477.5 to 533.2
-     - 55.7
-     - 236.1
-     - 331.3
-   * - Pass-through stages (``u_passthrough``)
-     - 1,152
-     - 496.7 to 526.3
-     - 29.6
-     - 265.6
-     - 324.6
-   * - Every ``clk`` sink
-     - 21,787
-     - 476.9 to 538.3
-     - 61.4 (limit 100)
-     - 236.1
-     - 331.3
-   * - ``ring_clk`` sinks
-     - 59
-     - 64.9 to 66.6
-     - 1.7
+     - 499.8 to 533.6
      - 33.8
-     - 40.8
+     - 250.0
+     - 319.1
+   * - Pass-through stage 1 (port registers)
+     - 576
+     - 478.3 to 484.8
+     - 6.5
+     - 224.0
+     - 260.7
+   * - Pass-through stage 2
+     - 576
+     - 497.8 to 521.1
+     - 23.3
+     - 258.8
+     - 313.7
+   * - Every ``clk`` sink
+     - 21,791
+     - 478.3 to 538.4
+     - 60.1 (limit 100)
+     - 224.0
+     - 346.6
+   * - ``ring_clk`` sinks
+     - 60
+     - 66.2 to 67.5
+     - 1.3
+     - 34.4
+     - 41.3
 
 .. list-table:: Each level alone
    :header-rows: 1
@@ -72,37 +80,50 @@ Arrivals count from the ``clk`` port with its driver, or from the bank's clock p
      - Early at FF
      - Late at FF
    * - Bank flops, from the bank's clock pin
-     - 4,135
-     - 243.9 to 276.3
-     - 32.4
-     - 128.2
-     - 178.4
+     - 4,136
+     - 238.1 to 278.7
+     - 40.6
+     - 125.0
+     - 174.8
    * - Bank SRAM clock pins, from the bank's clock pin
      - 8
-     - 238.1 to 292.0
-     - 53.9
-     - 139.5
-     - 175.7
+     - 241.2 to 282.0
+     - 40.8
+     - 141.6
+     - 192.0
    * - Bank clock pins, seen from the top
      - 4
-     - 241.5 to 250.1
-     - 8.6
-     - 117.6
-     - 154.0
+     - 248.1 to 260.1
+     - 12.0
+     - 127.4
+     - 156.1
    * - Top flops, without the pass-through stages
      - 4,063
-     - 477.5 to 533.2
-     - 55.7
-     - 236.1
-     - 331.3
-   * - Pass-through stages
-     - 1,152
-     - 496.7 to 526.3
-     - 29.6
-     - 265.6
-     - 324.6
+     - 499.8 to 533.6
+     - 33.8
+     - 250.0
+     - 319.1
+   * - Pass-through stage 1
+     - 576
+     - 478.3 to 484.8
+     - 6.5
+     - 224.0
+     - 260.7
+   * - Pass-through stage 2
+     - 576
+     - 497.8 to 521.1
+     - 23.3
+     - 258.8
+     - 313.7
 
-The budgets of each level are judged on late nominal arrivals at SS (specification, section Clocking): the bank's sinks at 226.8 to 278.1 ps, the bank clock pins at 230.0 to 238.2 ps and the top's flops at 454.7 to 507.8 ps, all inside. The latest sink is the clock pin of ``u_bank0``'s first pool SRAM, whose offset from the mean is +35.5 ps; the latest flop is ``u_dispatch/bank_req_valid[3]`` (+30.4 ps). The pass-through stages are among the top's latest flops (``u_passthrough/stage``, +23.5 ps). The top alone gives its flops the same arrivals as the flat run, since both read the same extracted parasitics of the top. The load of the SRAM clock pins comes from the SRAMs' typical-only models.
+The budgets of each level are judged on late nominal arrivals at SS (specification, section Clocking), and all are met:
+
+* the bank's sinks at 226.8 to 268.6 ps (range 222 to 285 ps), with its SRAM clock pins at 229.7 to 268.6 ps, at most 3.2 ps after its latest flop (offset limit 20 ps)
+* the bank clock pins at 236.2 to 247.7 ps (range 228 to 250 ps)
+* the top's 4,639 flops other than the port registers at 474.1 to 508.2 ps (range 452 to 520 ps)
+* the port registers, pass-through stage 1, at 455.6 to 461.8 ps (range 440 to 480 ps)
+
+The latest sink is the clock pin of ``u_bank0``'s pool SRAM ``g_ram[3]``, whose offset from the mean is +27.1 ps. The latest flop is ``u_bank0/u_alloc/g_group[26].word[11]`` (+23.7 ps), and the top's latest is ``gen_fifo[1].u_fifo/gen_entry[0].entry[43]`` (+22.2 ps). Pass-through stage 1 has a branch of its own and holds the earliest ``clk`` sinks, while stage 2 lands among the top's flops (``u_passthrough/data_out``, +9.7 ps at the latest). The top alone gives its flops the same arrivals as the flat run, since both read the same extracted parasitics of the top. The load of the SRAM clock pins comes from the SRAMs' typical-only models.
 
 Flat timing
 -----------
@@ -121,45 +142,134 @@ Flat timing
      - Hold across
      - Hold top
    * - ``func``, SS
-     - 15.1
-     - 32.6
-     - 71.6
-     - 24.8
-     - 39.4
-     - 10.7
+     - 6.1
+     - 45.3
+     - 34.7
+     - 28.1
+     - 40.2
+     - 9.9
    * - ``func``, FF
-     - 353.0
-     - 246.0
-     - 342.5
-     - 6.3
-     - 14.1
-     - 0.5
+     - 319.9
+     - 268.5
+     - 284.4
+     - 8.2
+     - 14.5
+     - 4.6
    * - ``shift``, SS
-     - 8,904.1
-     - 7,421.6
-     - 5,646.9
-     - 24.8
-     - 39.4
-     - 10.7
+     - 8,895.1
+     - 7,434.3
+     - 5,662.9
+     - 28.1
+     - 40.2
+     - 9.9
    * - ``shift``, FF
-     - 9,242.0
-     - 7,635.0
-     - 5,791.8
-     - 6.3
-     - 14.1
-     - 0.5
+     - 9,208.9
+     - 7,657.5
+     - 5,807.9
+     - 8.2
+     - 14.5
+     - 4.6
 
-The worst paths of mode ``func``:
+All items pass, with full parasitics on each driver that has a load, and the run ends with FLAT TIMING PASS. The worst paths of mode ``func``:
 
-* Setup inside, SS: ``u_bank0/u_alloc/g_group[13].word[4]`` to ``u_bank0/u_alloc/pick_word[2]``, the allocator's free-index search, as in the bank's own sign-off (+15.1 ps both ways).
-* Setup across, SS: ``scan_in[17]`` to a scan input inside ``u_bank2`` (+32.6 ps). These paths carry no data in mode ``func``; the worst functional crossing, ``init_done`` of ``u_bank2`` to the register ring's answer register, keeps 267.5 ps (specification, section Partition budgets as delivered).
-* Setup top, SS: ``resp_ready`` to ``u_dispatch/credit[2][3]`` (+71.6 ps; the top's sign-off, on the bank's views, reads +68.8 ps for the same path).
-* Hold top, FF: ``gen_fifo[3]`` entry to its ``read_select[3]`` scan input (+0.5 ps), a scan path between response FIFO flops whose clocks differ by about 42 ps (``make hold-classes`` on closure_001). The same figure is the top's sign-off hold.
-* Hold inside, FF: ``u_bank0/u_pool_queue`` to a scan input of ``u_bank0/u_alloc`` (+6.3 ps); alone the bank reads +4.2 ps.
+* Setup inside, SS: ``u_bank2/u_tag/u_tracker/overlay[2]`` to the enable of the clock gate of ``u_bank2/u_alloc/g_group[29]``, as in the bank's own sign-off (+6.1 ps both ways).
+* Setup across, SS: ``scan_in[13]`` to a scan input inside ``u_bank2`` (+45.3 ps). These paths carry no data in mode ``func``. The worst functional crossing, ``init_done`` of ``u_bank2`` to the register bridge's answer register, keeps 303.5 ps (``make port-budgets``).
+* Setup top, SS: ``resp_ready`` to ``gen_fifo[0].u_fifo/count[2]`` (+34.7 ps). The top's sign-off, on the bank's views, reads +31.5 ps for the same path.
+* Hold top, FF: ``gen_fifo[2].u_fifo/write_select[6]`` to the scan input of ``write_select[4]`` (+4.6 ps), a scan path between response FIFO flops whose clock pins differ by about 38 ps. The same figure is the top's sign-off hold.
+* Hold inside, FF: between two ``u_bank1/u_pool_queue`` entries on a scan path (+8.2 ps). The bank's own sign-off reads +5.7 ps, on a path from ``scan_in[0]`` that flat timing counts as a crossing.
 
-The excerpt ``runs/release_001/flat_paths_excerpt.txt`` holds the full reports of the worst setup path inside a bank at SS and the worst hold path in the top at FF, with the clock paths expanded.
+The excerpt ``runs/release_006/flat_paths_excerpt.txt`` holds the full reports of the worst setup path inside a bank at SS and the worst hold path in the top at FF, with the clock paths expanded.
 
 Port budgets
 ------------
 
-``make port-budgets`` sets the bank's port budgets beside what each level delivered for every group of ports and every bank; the table and what it shows are in the specification, section Partition budgets as delivered, and in ``runs/release_001/port_budgets.tsv``.
+``make port-budgets`` sets the bank's port budgets beside what each level delivered, for every group of ports and every bank in both modes at SS and FF. *Inside* is the bank's own worst slack on its SDC, *outside* what the top leaves on its segment against the budget, and *flat* the worst flat slack through the group's pins (specification, section Partition budgets as delivered, defines each). The reference is the mean clock arrival at each bank's registers: 469.9 to 481.1 ps at SS and 282.5 to 293.0 ps at FF. All figures are positive, and both sides meet the budgets of each group and bank. The thinnest in mode ``func`` are these.
+
+.. list-table:: Thinnest port budget figures, mode ``func`` (ps)
+   :header-rows: 1
+   :widths: 34 22 14 14 16
+
+   * - Group and check
+     - Budget outside
+     - Inside
+     - Outside
+     - Flat
+   * - ``scan_in`` hold, ``u_bank0``
+     - minimum 0
+     - 5.8
+     - 29.5
+     - 51.8
+   * - Response hold, ``u_bank1``
+     - minimum -15
+     - 18.5
+     - 9.8
+     - 14.5
+   * - Request hold, ``u_bank0``
+     - minimum 0
+     - 14.4
+     - 34.4
+     - 64.6
+   * - ``scan_in`` setup, ``u_bank2``
+     - 880
+     - 21.1
+     - 24.6
+     - 45.3
+
+The inside figures are the same for every bank. The whole table, with the worst flat path of each group and bank, is in ``runs/release_006/port_budgets.tsv``.
+
+Hold cells by class
+-------------------
+
+``make hold-classes`` counts the hold cells of both final layouts and classes each by the worst path through it at FF. The top holds 1,247 cells (127.3 um², 3.53% of its standard-cell area) and the bank 812 (59.2 um², 1.75%).
+
+.. list-table:: Hold cells by class
+   :header-rows: 1
+   :widths: 20 40 15 25
+
+   * - Level
+     - Class
+     - Cells
+     - Worst slack at FF (ps)
+   * - Top
+     - ``dma_wd_in`` into pass-through stage 1, one a bit
+     - 576
+     - 41.9
+   * - Top
+     - Scan, 378 of them between response FIFO flops
+     - 417
+     - 15.3
+   * - Top
+     - Request port
+     - 210
+     - 9.7
+   * - Top
+     - Bank outputs (``u_bank0`` and ``u_bank1``)
+     - 34
+     - 55.8
+   * - Top
+     - ``ring_in_data`` into the ring node
+     - 8
+     - 50.0
+   * - Top
+     - Response port (``resp_ready``)
+     - 2
+     - 50.2
+   * - Bank
+     - Scan
+     - 328
+     - 8.8
+   * - Bank
+     - Input ports (mostly ``req_data``)
+     - 272
+     - 14.3
+   * - Bank
+     - SRAM inputs
+     - 212
+     - 14.4
+
+Stage 1 keeps one cell a bit, since its flops are clocked 2.5 ps before the reference on average at FF, too close for the derate, the 8 ps uncertainty and the flop's hold time without a delay cell. The summary is in ``runs/release_006/hold_classes.txt``.
+
+Hop loop
+--------
+
+``make hop-loop`` times the bank's hop loop at SS on its final layout and sign-off's parasitics. The worst hop path runs from the clock of ``u_pool/g_ram[0]`` to ``addr_in[3]`` of ``u_pool/g_ram[1]``, 1,005.0 ps from the launching clock pin to the setup point, and keeps 39.4 ps. Its SRAM access is 239.8 ps derated (the typical model's 218.0 ps times 1.1). The bank's SRAM clock pins arrive at 229.7 to 268.6 ps nominal against the flops' 226.8 to 265.4 ps (mean 246.4 ps). With all pool SRAM clock pins at the flops' mean the worst pair would keep 43.6 ps. The summary and the path are in ``runs/release_006/hop_loop.txt``.

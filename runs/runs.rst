@@ -226,3 +226,13 @@ One row a run that decided something. Slack in ps at SS unless marked, area in u
      - 415
      - not run
      - eco_slew_trial_001
+   * - release_006
+     - both, clean clone: the bank from synthesis on 8352a6c's flow, the top in a second clone on an identical bank; record runs on each level, then ``make signoff`` at 03e037f
+     - release 1.2
+     - bank +6.1 (sign-off), top +31.5 (sign-off)
+     - 0
+     - bank +5.7 (FF), top +4.6 (FF)
+     - 0
+     - 0
+     - bank 3,374, top 3,602
+     - release_006
