@@ -105,7 +105,8 @@ module wfvbc_ring_node
 
   // RESPONSE AND OUTPUT
   // A reset never cuts a packet: a header that has left is followed by its data flit at the edge at which
-  // the reset acts, the response's from the bridge and a passing packet's from ring_in.
+  // the reset acts, the response's from the bridge, and a passing packet's only if one comes in on ring_in
+  // at that edge, so that a one-flit packet stays one flit long.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       send_state <= SEND_NONE;
@@ -128,8 +129,8 @@ module wfvbc_ring_node
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      out_valid <= out_header;
-      out_data <= !out_header ? '0 : (send_state == SEND_DATA) ? answer_data : in_data;
+      out_valid <= out_header & ((send_state == SEND_DATA) | in_valid);
+      out_data <= !out_header ? '0 : (send_state == SEND_DATA) ? answer_data : in_valid ? in_data : '0;
     end else if (answer_valid) begin
       out_valid <= 1'b1;
       out_data <= {RING_RESPONSE, RING_HOPS_W'(0), answer_status, access_address};
