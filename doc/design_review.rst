@@ -237,3 +237,8 @@ The clock and scan plan of release 1.1 (specification, sections Clocking and Res
      - major
      - The tree step aims the bank pins 12 ps above the plan's 257 ps late derated, and the top's flops and port registers follow the pins. On the extracted wires the ECO's trim brings each bank pin into its range by the threshold flavours of its own chain (specification, section Clock plan by sink group).
      - ``make clock-report``, release_006
+   * - C25
+     - Found after release 1.2, not by the read: row C22's repair completed a forwarded header with ``ring_in_data`` at the edge at which the synchronized ring reset acts, also when ``ring_in_valid`` was low there. A passing one-flit packet then left the node two flits long, with a data flit that was never on the ring, and its target could carry out a request that it should have dropped for its length.
+     - major
+     - At that edge a forwarded header is followed only by a flit that comes in on ``ring_in`` at the same edge, and the node's own response by its data flit from the bridge, so that the node launches no flit that neither came in on ``ring_in`` nor belongs to its own response (interface specification, sections Register ring and Ring reset).
+     - ``ring`` (ring reset swept over 60 ``clk`` offsets of passing one-flit packets, with every flit after a forwarded header checked against ``ring_in`` one cycle before; fails on release 1.2's RTL)

@@ -813,7 +813,7 @@ Almost every one of the top's 1,443 signal ports takes a buffer, its 576-bit bus
 RTL freeze
 ----------
 
-The RTL is frozen at commit 54125fc, the last change to ``rtl/``. The bench covers 99.9% of lines and 98.9% of branches of the whole block (function check on 338c8bb) and 99.8% and 98.5% of the bank (on 54125fc), which CI checks against the 90% limit. An RTL change needs a reason from a report, a review finding or a failing test, and its commit names it.
+The RTL is frozen at commit 3d60d26, the last change to ``rtl/``. The bench covers 99.9% of lines and 98.9% of branches of the whole block (function check on 3d60d26) and 99.8% and 98.5% of the bank (on 54125fc, the last change to the bank's RTL), which CI checks against the 90% limit. An RTL change needs a reason from a report, a review finding or a failing test, and its commit names it.
 
 Protocol model check
 --------------------
