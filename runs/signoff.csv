@@ -4,19 +4,19 @@ wfvbc,bench_cycles,72899
 wfvbc,bench_head_latency_cycles,9
 wfvbc,bench_window_end_ns,5556
 wfvbc,bench_window_start_ns,1112
-wfvbc,cell_area_um2,3602.41
+wfvbc,cell_area_um2,3594.48
 wfvbc,core_area_um2,74293.1
 wfvbc,die_area_um2,75475.6
 wfvbc,excepted_endpoints,476
 wfvbc,exceptions,26
-wfvbc,hold_slack_ns,0.004629
+wfvbc,hold_slack_ns,0.000383
 wfvbc,max_delays_ns,11.111
 wfvbc,period_ns,1.111
-wfvbc,power_mw,154.44
-wfvbc,setup_slack_ns,0.031486
-wfvbc,synth_cells,11693
+wfvbc,power_mw,154.308
+wfvbc,setup_slack_ns,0.076832
+wfvbc,synth_cells,11695
 wfvbc,timed_endpoints,23474
-wfvbc,wire_length_um,374312
+wfvbc,wire_length_um,372660
 wfvbc_bank,bench_accepts_per_kcycle,1000
 wfvbc_bank,bench_cycles,72899
 wfvbc_bank,bench_head_latency_cycles,9
