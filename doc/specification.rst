@@ -401,23 +401,23 @@ Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output carries 4 fF. 
 Partition budgets as delivered
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each level was signed off against its own budgets: the bank against the port budgets above in its SDC, the top on the bank's timing views. The tables set every budget of a bank beside what each level delivered in release 1.2's run (release_006, commit 03e037f). The sign-off figures come from that run; the port and clock figures by bank and group come from ``make port-budgets`` and ``make clock-report`` on its build, on the parasitics of its sign-off record runs. All are in ps unless marked.
+Each level was signed off against its own budgets: the bank against the port budgets above in its SDC, the top on the bank's timing views. The tables set every budget of a bank beside what each level delivered in release 1.3's run (release_007, records at commit 8030ea4, on release_006's bank). The sign-off figures come from that run; the port and clock figures by bank and group come from ``make port-budgets`` and ``make clock-report`` on its build, on the parasitics of its sign-off record runs. All are in ps unless marked.
 
-Port budgets. *Inside* is the bank's own worst slack from or to the group on its SDC, the same for every bank. *Outside* is what the top leaves on its segment against the budget, from the flat netlist of both levels: for an input, the reference plus the budget less the data's arrival at the bank's edge; for an output, the latest time at which the bank may hand the data over for the top's capture to be met, less the time that the budget gives the bank. For hold, the same against the budget's minimum. *Flat* is the worst flat slack through the group's pins of any bank. The reference is the mean clock arrival at the bank's registers: 469.9 to 481.1 ps at SS and 282.5 to 293.0 ps at FF for the four banks. The tables are generated from the run's ``budgets.tsv`` by ``scripts/budget_tables.py``.
+Port budgets. *Inside* is the bank's own worst slack from or to the group on its SDC, the same for every bank. *Outside* is what the top leaves on its segment against the budget, from the flat netlist of both levels: for an input, the reference plus the budget less the data's arrival at the bank's edge; for an output, the latest time at which the bank may hand the data over for the top's capture to be met, less the time that the budget gives the bank. For hold, the same against the budget's minimum. *Flat* is the worst flat slack through the group's pins of any bank. The reference is the mean clock arrival at the bank's registers: 474.2 to 481.9 ps at SS and 282.8 to 293.3 ps at FF for the four banks. The tables are generated from the run's ``budgets.tsv`` by ``scripts/budget_tables.py``.
 
 .. include:: generated/partition_budgets.rst
 
 Every group of every bank is met by both sides in both modes, and every flat slack is positive. The thinnest figures:
 
-* ``scan_in`` of u_bank2, setup in mode ``func``: 21.1 ps inside and 24.6 ps outside, 45.3 ps flat. In release_003 the top's side kept only 0.8 ps and flat timing failed by 2.7 ps; the top's inputs are now repaired against a reference register that the SDC picks once the wires are estimated (section Clocking).
-* The response of u_bank1, hold: 9.8 ps outside against its minimum of -15 ps, 18.5 ps inside, 14.5 ps flat.
-* ``scan_in``, hold: 5.8 ps inside, the bank's own worst hold; 29.5 ps or more outside.
+* ``scan_in`` of u_bank2, setup in mode ``func``: 21.1 ps inside and 26.6 ps outside, 35.1 ps flat. In release_003 the top's side kept only 0.8 ps and flat timing failed by 2.7 ps; the top's inputs are now repaired against a reference register that the SDC picks once the wires are estimated (section Clocking).
+* The response of u_bank1, hold: 12.9 ps outside against its minimum of -15 ps, 18.5 ps inside, 14.6 ps flat.
+* ``scan_in``, hold: 5.8 ps inside, the bank's own worst hold; 35.6 ps or more outside.
 
 The outside figures read the data's arrival at the cells on the bank's side of its edge, so the few ps of wire inside the bank between its edge and those cells count against the outside.
 
 Release 1.0 (release_001) gave every output 500 ps and every input 550 ps, and the top's segment overran four of them, each covered by the bank's margin inside: ``scan_in`` and ``scan_out`` in mode ``func`` by up to 309 ps, ``init_done`` and ``free_count`` of u_bank2 by 35.0 ps at setup, and the response of u_bank1 by 5.3 ps at hold. The split above (section Partition port budgets) removed those overruns.
 
-.. list-table:: Clock, late at SS unless marked (release_006)
+.. list-table:: Clock, late at SS unless marked (release_007)
    :header-rows: 1
    :widths: 40 25 35
 
@@ -426,24 +426,24 @@ Release 1.0 (release_001) gave every output 500 ps and every input 550 ps, and t
      - Delivered
    * - Bank clock pin, from the ``clk`` port (nominal)
      - 228 to 250
-     - 236.2 to 247.7
+     - 240.5 to 248.4
    * - Bank sinks, from the bank's clock pin (nominal)
      - 222 to 285
      - 226.8 to 268.6 (flops 226.8 to 265.4, SRAM pins 229.7 to 268.6)
    * - Top's own flops (nominal)
      - 452 to 520
-     - 474.1 to 508.2
+     - 469.7 to 507.3
    * - Top port registers, pass-through stage 1 (nominal)
      - 440 to 480
-     - 455.6 to 461.8
+     - 456.9 to 461.8
    * - Every sink, flat, derated
      - at most 595, window at most 100
-     - 478.3 to 538.4, window 60.1; late derated at FF 254.7 to 346.6
+     - 479.7 to 539.3, window 59.6; late derated at FF 254.5 to 347.0
    * - ``ring_clk`` sinks, flat, derated
      - none set
-     - 66.2 to 67.5
+     - 65.3 to 66.7
 
-.. list-table:: Other budgets (release_006)
+.. list-table:: Other budgets (release_007; the bank's column is its layout of release_006)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -454,11 +454,11 @@ Release 1.0 (release_001) gave every output 500 ps and every input 550 ps, and t
    * - Static IR drop, own share (sign-off)
      - bank 1.0%, top 2.0%
      - 0.47% (3.3 mV)
-     - 1.81% (12.7 mV), with each bank's 35.95 mW
+     - 1.82% (12.8 mV), with each bank's 35.95 mW
    * - Hold cells, share of standard-cell area
      - under 10%
      - 1.75% (812 cells)
-     - 3.53% (1,247 cells)
+     - 3.34% (1,177 cells)
    * - SLVT share of standard cells
      - at most 32%
      - 25.4%
@@ -466,17 +466,17 @@ Release 1.0 (release_001) gave every output 500 ps and every input 550 ps, and t
    * - Placed standard cells, without taps and fill
      - 25,000 and 13,000 planned; 23,000 and 16,000 corrected
      - 23,057
-     - 18,690; 110,918 in the whole block
+     - 18,608; 110,836 in the whole block
    * - Standard-cell area, die
      - none set; outlines frozen
      - 3,373.6 um², die 102.33 x 136.08 um
-     - 3,602.4 um², die 268.272 x 281.34 um
+     - 3,594.5 um², die 268.272 x 281.34 um
    * - Utilization at the floorplan
      - 53% (bank)
      - 53.2%
      - none set
 
-Release 1.1's figures (release_004) were: IR drop 0.52% in the bank and 1.80% in the top; hold cells 1.76% (807) and 3.43% (1,217); SLVT 29.8% and 20.8%; 22,810 and 18,674 placed cells. Release 1.0's figures (release_001) were: bank clock pins 230.0 to 238.2 ps, bank sinks 226.8 to 278.1 ps, top flops 454.7 to 507.8 ps, flat 476.9 to 538.3 ps with a window of 61.4 ps; hold cells 6.08% (2,921) in the bank and 8.85% (3,231) in the top; SLVT 27.2% and 19.0%; 24,903 and 20,343 placed cells.
+Release 1.2's figures (release_006) for the top were: IR drop 1.81%; hold cells 3.53% (1,247); 18,690 placed cells. Release 1.1's figures (release_004) were: IR drop 0.52% in the bank and 1.80% in the top; hold cells 1.76% (807) and 3.43% (1,217); SLVT 29.8% and 20.8%; 22,810 and 18,674 placed cells. Release 1.0's figures (release_001) were: bank clock pins 230.0 to 238.2 ps, bank sinks 226.8 to 278.1 ps, top flops 454.7 to 507.8 ps, flat 476.9 to 538.3 ps with a window of 61.4 ps; hold cells 6.08% (2,921) in the bank and 8.85% (3,231) in the top; SLVT 27.2% and 19.0%; 24,903 and 20,343 placed cells.
 
 Two budgets were moved, each with its reason in its own section: the clock shares (section Clocking), set around what the bank's tree delivers, since the bank was not built to the plan's aims; and the planned cell counts (section Cell counts), corrected after the first synthesis. Release 1.1 split four port budgets again (section Partition port budgets). The IR shares, the hold-cell and SLVT limits and the outlines are as planned.
 
@@ -496,11 +496,11 @@ Each level is given a budget for its own share, nominal at the slow corner, whic
    * - Share, late nominal at SS
      - Plan's aim (ps)
      - Budget (ps)
-     - Delivered, release 1.2 (ps)
+     - Delivered, release 1.3 (ps)
    * - Top tree, ``clk`` port to the partition clock pins
      - 230 to 260
      - 228 to 250
-     - 236.2 to 247.7
+     - 240.5 to 248.4
    * - Bank tree, clock pin to every sink
      - 240 to 290
      - 222 to 285
@@ -512,19 +512,19 @@ Each level is given a budget for its own share, nominal at the slow corner, whic
    * - Top's own flops
      - 470 to 555
      - 452 to 520
-     - 474.1 to 508.2
+     - 469.7 to 507.3
    * - Top port registers (pass-through stage 1), from release 1.1
      - none
      - 440 to 480
-     - 455.6 to 461.8
+     - 456.9 to 461.8
 
-The delivered figures are those of release 1.2's run, release_006 (``make clock-report``). Release 1.1's run release_004 gave 231.2 to 235.9 ps at the partition pins, 230.0 to 270.8 ps in the bank with its SRAM pins up to 9.3 ps late, 474.6 to 499.0 ps at the top's flops and 451.5 to 457.2 ps at the port registers. Release 1.0's runs closure_001 and release_001 gave 230.0 to 238.2 ps at the partition pins, 226.8 to 278.1 ps in the bank with its SRAM pins 5.5 ps early to 15.0 ps late, and 454.7 to 507.8 ps at the top's flops.
+The delivered figures are those of release 1.3's run, release_007 (``make clock-report``); the bank's are those of its layout, built in release_006. Release 1.2's run release_006 gave 236.2 to 247.7 ps at the partition pins, 474.1 to 508.2 ps at the top's flops and 455.6 to 461.8 ps at the port registers. Release 1.1's run release_004 gave 231.2 to 235.9 ps at the partition pins, 230.0 to 270.8 ps in the bank with its SRAM pins up to 9.3 ps late, 474.6 to 499.0 ps at the top's flops and 451.5 to 457.2 ps at the port registers. Release 1.0's runs closure_001 and release_001 gave 230.0 to 238.2 ps at the partition pins, 226.8 to 278.1 ps in the bank with its SRAM pins 5.5 ps early to 15.0 ps late, and 454.7 to 507.8 ps at the top's flops.
 
 The budgets add as follows.
 
 * Earliest sink: 228 + 222 = 450 ps. Latest: 250 + 285 = 535 ps. The top's own flops lie inside that range. The window before derate is 85 ps.
 * With the 5% late derate the latest sink lands at 535 x 1.05 = 562 ps, 33 ps under the limit of 595 ps, and the window at 89 ps, 11 ps under the limit of 100 ps.
-* Measured flat in release_006, late derated at SS: 478.3 to 538.4 ps, a window of 60.1 ps, which leaves 56.6 ps and 39.9 ps (release_004: 474.1 to 528.3 ps, a window of 54.2 ps).
+* Measured flat in release_007, late derated at SS: 479.7 to 539.3 ps, a window of 59.6 ps, which leaves 55.7 ps and 40.4 ps (release_006: 478.3 to 538.4 ps, a window of 60.1 ps; release_004: 474.1 to 528.3 ps, a window of 54.2 ps).
 
 A plan that aimed at 480 to 580 ps nominal would land at 504 to 609 ps derated and miss the limit. The targets are therefore set on derated arrivals.
 

@@ -236,3 +236,13 @@ One row a run that decided something. Slack in ps at SS unless marked, area in u
      - 0
      - bank 3,374, top 3,602
      - release_006
+   * - release_007
+     - top, clean clone from synthesis at 3d60d26 beside release_006's bank; the top's record run, then ``make signoff`` at 8030ea4
+     - release 1.3
+     - bank +6.1 (sign-off, release_006's bank), top +76.8 (sign-off)
+     - 0
+     - bank +5.7 (FF), top +0.4 (FF)
+     - 0
+     - 0
+     - bank 3,374, top 3,594
+     - release_007
