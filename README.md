@@ -116,10 +116,10 @@ Open and weak:
 - `u_bank1`'s clock pin lands at 248.4 ps nominal, 1.6 ps under its ceiling of 250 ps: the ECO's trim leaves a pin within 2 ps of its derated aim untouched;
 - the bank's Liberty views have scalar arcs at an ideal input edge, so a level above that drives a bank input with a slow edge reads that input too kindly (design review, row C20); flat timing covers it, and a slew limit at the bank's inputs in the views would be the fix;
 - the global-route SRAM balance can overshoot by a whole step on an SRAM stepped for the first time;
-- the top's tree step takes 52 minutes, most of it in trials of its delay steps;
+- the top's tree step takes about an hour (51.7 minutes in release_006, 61.9 in release_007), most of it in trials of its delay steps;
 - four mutants survive, 29 of 30 and 19 of 20 caught on each level (sign-off's record runs of release_007 on the top and release_006 on the bank). On the top, two change only which free index the allocator hands out (`u_alloc.closed[13]` stuck at 0, `u_alloc.pick_valid` stuck at 0 in the reload). On the bank, one flips a tracker entry bit that no request reads (`u_tag.u_tracker.entry[60]`), and the control draw's survivor is one of two that the mutant check leaves undecided in turn from run to run: the pool stage's fallback index stuck at the saved index in the tail-link write, or the tracker's load enable stuck high. The specification leaves all of them unobservable at the ports;
 - the route repair stage stays in the flow as a guard and logs when it acts (it passed through on both levels in release_006 and on the top in release_007). Its pass-through copies the database with the input's date, so each later `make` call reruns it (0 s);
-- the slew ECO tried on release_005's bank (eco_slew_trial_001) is kept in `flow/trials/eco_slew.tcl`, outside the build and CI; it runs at commit c315be2, on a routed bank of that flow, and the layout of release 1.2 does not need it;
+- the slew ECO tried on release_005's bank (eco_slew_trial_001) is kept in `flow/trials/eco_slew.tcl`, outside the build and CI; it runs at commit c315be2, on a routed bank of that flow, and the layouts of releases 1.2 and 1.3 do not need it;
 - ASAP7 has one extraction rule set, so the SPEF of the three corners are the same file; the SRAMs' typical-only models make every SRAM arc, the SRAMs' power and the IR drop estimates.
 
 Sign-off is the machine's `signoff` command: only its SIGNOFF PASS counts. The project's own checks (`make own-checks`) cover what it does not measure: flat timing across both levels, insertion and skew at every sink, utilization, channels, SLVT share, hold-buffer area and a four-state reset simulation.
