@@ -225,7 +225,7 @@ The clock and scan plan of release 1.1 (specification, sections Clocking and Res
    * - C22
      - Found at the ports after release 1.1: the ring node cleared its output register at the edge at which the synchronized ring reset acted, so a header launched at the edge before lost its data flit, both the node's own response and a passing packet.
      - major
-     - A header on ``ring_out`` at that edge is followed by its data flit, from the bridge or from ``ring_in``, and the node then stops on a packet boundary (interface specification, section Ring reset).
+     - A header that left on ``ring_out`` at the edge before is followed at that edge by one more flit: the node's own response header by its data flit from the bridge, and a passing header by the flit that comes in on ``ring_in`` at that edge, if one does (row C25). The node then stops on a packet boundary (interface specification, section Ring reset).
      - ``ring`` (ring reset swept over 130 ``clk`` offsets of a register access and 60 of passing packets)
    * - C23
      - Found by the bank's sign-off record run of release_005, not by the read: one allocator net, a BUFx10 with 66 OR3 loads over a column of about 40 um, read 0.39 ns at SS and 0.41 ns at FF at its far loads on extracted wires (limit 0.32 ns), while global route had seen no miss. The wire's resistance sets the far slew: an SLVT BUFx16f in the driver's place still gave 0.37 ns.

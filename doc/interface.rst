@@ -441,6 +441,6 @@ While the main domain is in reset, the ring node still answers every access, wit
 Ring reset
 ~~~~~~~~~~
 
-From the edge at which the synchronized reset acts until the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises, every flit on ``ring_in`` is dropped and ``ring_out_valid`` is low, except that a packet that has begun on ``ring_out`` is completed: the node's own response with its data flit, and a passing packet with the flit that comes in on ``ring_in`` at the edge at which the reset acts, if one does. A passing one-flit packet therefore stays one flit long, and a passing packet of three or more flits ends after its second. After that the node drops flits until it has seen one idle cycle, so that it starts again on a packet boundary. The idle cycle can be the one at the third edge. A packet whose first flit comes after that idle cycle is handled normally. An access in progress when ``ring_rst_n`` falls gets a whole response or none. The next access waits inside the node until the main half of the bridge has finished the old one, and is then answered normally.
+From the edge at which the synchronized reset acts until the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises, every flit on ``ring_in`` is dropped and ``ring_out_valid`` is low, except that a header that left at the edge before the one at which the reset acts is followed at that edge by one more flit: the node's own response header by its data flit, and a passing header by the flit that comes in on ``ring_in`` at that edge, if one does. A two-flit packet is therefore never cut and a passing one-flit packet stays one flit long, while a longer passing packet ends with the flits that have left by then. After that the node drops flits until it has seen one idle cycle, so that it starts again on a packet boundary. The idle cycle can be the one at the third edge. A packet whose first flit comes after that idle cycle is handled normally. An access in progress when ``ring_rst_n`` falls gets a whole response or none. The next access waits inside the node until the main half of the bridge has finished the old one, and is then answered normally.
 
 Register values and the cache's content are not affected by ``ring_rst_n``.

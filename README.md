@@ -42,7 +42,7 @@ Release 1.1 took back the area that release 1.0's hold repair spent, at its caus
 
 Since release 1.1 (in release 1.2):
 - the pool stage writes in the cycle after a read, from the read data, writes a tail append's new version in the cycle in which its walk ends, lets the next request start in the cycle in which a walk that writes nothing ends, selects its write data without the walker's turn, and the allocator registers its `exhausted` flag (design review, row C21);
-- the ring node follows a header on `ring_out` with its data flit at the edge at which the ring reset acts, so a reset never cuts a packet (row C22); the four-state check reads `ring_out` from the edge after the reset acts;
+- the ring node follows a header that left on `ring_out` at the edge before the ring reset acts with one more flit at that edge, so a reset never cuts a two-flit packet (row C22); the four-state check reads `ring_out` from the edge after the reset acts;
 - the interface specification states the throughput of the requests that hold the tag stage or the pool, the main reset's discard window and the ring reset's packet boundary;
 - the bank limits fan-out to 32 at placement and repairs slew at global route with a 20% margin, as the top does (row C23, release_005);
 - a hand-off view whose content is unchanged keeps its file and date, and the top's synthesis waits on the content of the bank's views, not their dates, so that the top is not built again for a bank change that does not reach its views;
